@@ -15,6 +15,9 @@ PNR_RUN        = $(PNR_TOOL) -exit
 # Hook that the routing stage sources for laypnr's own repair after routing
 export POST_ROUTE_HOOK_TCL = tools/hooks/post_route.tcl
 
+# Hook that the ECO stage sources where the routed database misses a margin
+export ECO_HOOK_TCL       = tools/hooks/eco.tcl
+
 # Pictures, the GDS merge and hand-off checks run on open tools
 OPENROAD_RUN   = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 KLAYOUT_RUN    = klayout -zz

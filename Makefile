@@ -21,7 +21,7 @@ FLOW_COMMON  = flow/setup.tcl $(PNR_TOOL_FILES)
 
 include tools/equiv.mk
 
-.PHONY: all synth synth-lanes4 floorplan pdn scan place cts route final views \
+.PHONY: all synth synth-lanes4 floorplan pdn scan place cts route eco final views \
         image early check ci clean FORCE
 
 all: final views
@@ -77,7 +77,8 @@ $(eval $(call layout_stage,scan,scan,$(BUILD_DIR)/pdn/$(DB),$(SCAN_SETTINGS)))
 $(eval $(call layout_stage,place,place,$(BUILD_DIR)/scan/$(DB),$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,cts,cts,$(BUILD_DIR)/place/$(DB),$(CTS_SETTINGS)))
 $(eval $(call layout_stage,route,route,$(BUILD_DIR)/cts/$(DB),$(ROUTE_SETTINGS)))
-$(eval $(call layout_stage,final,finish,$(BUILD_DIR)/route/$(DB),$(FINISH_SETTINGS)))
+$(eval $(call layout_stage,eco,eco,$(BUILD_DIR)/route/$(DB),$(ECO_SETTINGS)))
+$(eval $(call layout_stage,final,finish,$(BUILD_DIR)/eco/$(DB),$(FINISH_SETTINGS)))
 
 # The GDS: the final DEF with the kit's cell layouts merged in
 FINAL_GDS = $(BUILD_DIR)/final/$(DESIGN_NAME)_final.gds

@@ -64,11 +64,14 @@ export PIN_GROUPS                 = \
 # a whole SRAM pin edge turn south: cells keep out of them in global
 # placement, so that the routes find room. The east channel, beside the
 # notch, is kept free over its whole height, since the coefficient control
-# lies below the coefficient SRAMs.
+# lies below the coefficient SRAMs. The last keeps cells out of 60 um at the
+# notch's inner corner, where routes between the arm and the east of the
+# middle band turn and global routing ran short of tracks (run 7).
 export PLACE_SOFT_BLOCKAGES       = \
     20.16 1783.48  128.64 1883.48 \
    831.56 1783.48 1028.12 1883.48 \
-  1731.04 1783.48 1830.00 2577.96
+  1731.04 1783.48 1830.00 2577.96 \
+  1770.00 1394.02 1830.00 1454.02
 
 # Regions of the plan, by which placement density is reported
 export FLOORPLAN_REGIONS          = \
@@ -167,6 +170,17 @@ export ANTENNA_ITERATIONS         = 5
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS \
   DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN \
   ANTENNA_CELL ANTENNA_ITERATIONS
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The ECO on the routed database repairs a scene whose slack on the flow's
+# extraction is below these margins, the same as the route stage aims at.
+export ECO_SETUP_MARGIN           = 0.45
+export ECO_HOLD_MARGIN            = 0.10
+
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN DONT_USE_CELLS
 
 # ----------------------------------------------------------------------------
 # Finishing

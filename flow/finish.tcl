@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
-load_stage route
+load_stage eco
 load_timing {func shift} 1
 
 global_connect

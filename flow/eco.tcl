@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+load_stage route
+load_timing {func shift} 1
+set_dont_use $::env(DONT_USE_CELLS)
+
+set reports $build_dir/eco/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Violations on extracted parasitics
+# ----------------------------------------------------------------------------
+
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics {*}$extract_args
+
+# Each scene against the ECO margins, and the electrical limits
+proc eco_misses {} {
+  set misses {}
+  foreach scene $::scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold  [worst_slack -min -scene $scene]
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
+      lappend misses [format "setup %-12s %8.3f ns" $scene $setup]
+    }
+    if {$hold < $::env(ECO_HOLD_MARGIN)} {
+      lappend misses [format "hold  %-12s %8.3f ns" $scene $hold]
+    }
+  }
+  foreach {kind count} [list \
+      slew        [sta::max_slew_violation_count] \
+      capacitance [sta::max_capacitance_violation_count] \
+      fanout      [sta::max_fanout_violation_count]] {
+    if {$count > 0} {
+      lappend misses "$kind $count violations"
+    }
+  }
+  return $misses
+}
+
+proc eco_summary {title} {
+  set lines [list $title]
+  foreach scene $::scenes {
+    lappend lines [format "  %-12s setup %8.3f ns  hold %8.3f ns  setup TNS %9.3f ns" \
+      $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene] \
+      [total_negative_slack -max -scene $scene]]
+  }
+  return $lines
+}
+
+set summary [eco_summary "before"]
+set misses  [eco_misses]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The repair runs only where a scene misses its margin, so that a clean
+# routed database passes through unchanged.
+if {[llength $misses] == 0} {
+  lappend summary "no miss at setup margin $::env(ECO_SETUP_MARGIN) ns and hold margin\
+ $::env(ECO_HOLD_MARGIN) ns; the database is unchanged"
+} else {
+  lappend summary "misses:" {*}[lmap miss $misses { string cat "  " $miss }]
+  source $::env(ECO_HOOK_TCL)
+  extract_parasitics {*}$extract_args
+  lappend summary {*}[eco_summary "after"]
+  set left [eco_misses]
+  lappend summary "left after the ECO: [llength $left]" {*}[lmap miss $left { string cat "  " $miss }]
+}
+
+set channel [open $reports/eco.txt w]
+puts $channel [join $summary "\n"]
+close $channel
+puts [join $summary "\n"]
+
+check_antennas -report_file $reports/antenna.rpt
+
+estimate_parasitics -global_routing
+report_stage eco
+save_stage eco

@@ -114,11 +114,18 @@ export SCAN_CHAINS                = 16
 export SCAN_BALANCE_PCT           = 5
 export SCAN_LOCKUP_CELL           = sg13g2_dllrq_1
 export SCAN_OUTPUT_GATE           = sg13g2_and2_1
-export SCAN_ENABLE_FANOUT         = 8
 export SCAN_SYNC_FIRST            = *stage1_q*
 
+# scan_en tree: groups of the fan-out limit, and a strong buffer for a
+# group whose box with its buffer spans more than this many microns
+export SCAN_ENABLE_FANOUT         = 8
+export SCAN_ENABLE_BUFFER         = sg13g2_buf_4
+export SCAN_ENABLE_STRONG_BUFFER  = sg13g2_buf_16
+export SCAN_ENABLE_STRONG_SPAN    = 300
+
 SCAN_SETTINGS = SCAN_CHAINS SCAN_BALANCE_PCT SCAN_LOCKUP_CELL \
-  SCAN_OUTPUT_GATE SCAN_ENABLE_FANOUT SCAN_SYNC_FIRST
+  SCAN_OUTPUT_GATE SCAN_SYNC_FIRST SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER \
+  SCAN_ENABLE_STRONG_BUFFER SCAN_ENABLE_STRONG_SPAN
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -14,8 +14,18 @@ file mkdir $reports
 # Violations on extracted parasitics
 # ----------------------------------------------------------------------------
 
+# The timer reads the extraction back from a SPEF; without that it would
+# time the routed design with no wires.
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics {*}$extract_args
+set spef $build_dir/eco/$::env(DESIGN_NAME).spef
+
+proc extract_for_timing {} {
+  extract_parasitics {*}$::extract_args
+  write_spef $::spef
+  read_spef  $::spef
+}
+
+extract_for_timing
 
 # Each scene against the ECO margins, and the electrical limits
 proc eco_misses {} {
@@ -66,7 +76,7 @@ if {[llength $misses] == 0} {
 } else {
   lappend summary "misses:" {*}[lmap miss $misses { string cat "  " $miss }]
   source $::env(ECO_HOOK_TCL)
-  extract_parasitics {*}$extract_args
+  extract_for_timing
   lappend summary {*}[eco_summary "after"]
   set left [eco_misses]
   lappend summary "left after the ECO: [llength $left]" {*}[lmap miss $left { string cat "  " $miss }]
@@ -79,6 +89,5 @@ puts [join $summary "\n"]
 
 check_antennas -report_file $reports/antenna.rpt
 
-estimate_parasitics -global_routing
 report_stage eco
 save_stage eco

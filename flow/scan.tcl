@@ -251,46 +251,76 @@ puts "scan: $count chains of $total flops, $lockups lockup latches"
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# The loads of scan_en go under buffers in groups of the fan-out limit,
-# taken in the same strip order, level by level up to the port.
-proc strip_order {iterms} {
-  set keyed [lmap iterm $iterms {
-    lassign [centre [$iterm getInst]] x y
-    set row [expr {$y / $::strip}]
-    list $row [expr {$row % 2 ? -$x : $x}] $iterm
-  }]
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+# The loads of scan_en are halved across the longer side of their box until
+# each group fits the fan-out limit, and each group gets a buffer at its
+# centre, level by level up to a root beside the port. Case analysis holds
+# scan_en in both modes, so the repairs never see the slew of these nets,
+# while sign-off measures it as if scan_en switched (run 9: 2.70 ns against
+# 2.51 ns on a net of a whole-die strip group). A group that spans far
+# therefore gets a strong buffer.
+proc split_groups {points} {
+  set fanout $::env(SCAN_ENABLE_FANOUT)
+  set count  [llength $points]
+  if {$count <= $fanout} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set groups [expr {($count + $fanout - 1) / $fanout}]
+  set half   [expr {($groups / 2) * $fanout}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+         [split_groups [lrange $sorted $half end]]
 }
 
-set fanout $::env(SCAN_ENABLE_FANOUT)
-set loads  [strip_order [$scan_enable getITerms]]
-set level  0
-while {[llength $loads] > $fanout} {
+proc load_point {iterm} {
+  lassign [centre [$iterm getInst]] x y
+  list $x $y $iterm
+}
+
+proc tree_buffer {name group x y} {
+  set xs [lmap point $group { lindex $point 0 }]
+  set ys [lmap point $group { lindex $point 1 }]
+  set span [expr {([tcl::mathfunc::max $x {*}$xs] - [tcl::mathfunc::min $x {*}$xs]
+                 + [tcl::mathfunc::max $y {*}$ys] - [tcl::mathfunc::min $y {*}$ys])
+                / double([$::block getDbUnitsPerMicron])}]
+  set cell $::env(SCAN_ENABLE_BUFFER)
+  if {$span > $::env(SCAN_ENABLE_STRONG_SPAN)} {
+    set cell $::env(SCAN_ENABLE_STRONG_BUFFER)
+  }
+  set buffer [new_inst $cell $name $x $y]
+  set net [new_net ${name}_out]
+  [$buffer findITerm X] connect $net
+  foreach point $group {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set input [$buffer findITerm A]
+  $input connect $::scan_enable
+  return $input
+}
+
+set loads [lmap iterm [$scan_enable getITerms] { load_point $iterm }]
+set level 0
+while {[llength $loads] > $::env(SCAN_ENABLE_FANOUT)} {
   set inputs {}
-  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-    set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [centre [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name scan_en_buf_${level}_[llength $inputs]
-    set buffer [new_inst sg13g2_buf_4 $name [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    set net [new_net ${name}_out]
-    [$buffer findITerm X] connect $net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    set input [$buffer findITerm A]
-    $input connect $scan_enable
-    lappend inputs $input
+  foreach group [split_groups $loads] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+    lappend inputs [load_point [tree_buffer scan_en_buf_${level}_[llength $inputs] $group $x $y]]
   }
   set loads $inputs
   incr level
 }
+
+# The root stands beside the port, so the port's own buffer drives a short
+# wire.
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+tree_buffer scan_en_root $loads [$port_box xMax] [$port_box yMin]
+incr level
 puts "scan: scan_en tree of $level levels"
 
 global_connect

@@ -13,36 +13,7 @@ module xcheck_tb;
   localparam int MESSAGE_LIMIT       = 20;
   localparam int INTERVAL_VECTORS    = 10;
 
-  logic         clk;
-  logic         hclk;
-  logic         rst_n;
-  logic         hresetn;
-
-  logic         smp_valid;
-  logic         smp_ready;
-  logic [191:0] smp_data;
-
-  logic         ahb_hsel;
-  logic [15:0]  ahb_haddr;
-  logic [1:0]   ahb_htrans;
-  logic         ahb_hwrite;
-  logic [2:0]   ahb_hsize;
-  logic [31:0]  ahb_hwdata;
-  logic         ahb_hready;
-  logic [31:0]  ahb_hrdata;
-  logic         ahb_hreadyout;
-  logic         ahb_hresp;
-
-  logic [3:0]   trip_flags;
-  logic         mrg_valid;
-  logic [31:0]  mrg_data;
-
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-  logic         test_mode;
-
-  sarm dut (.*);
+  `include "sarm_harness.svh"
 
   // ==========================================================================
   // Clocks
@@ -278,6 +249,18 @@ module xcheck_tb;
   int          polls;
   int          refused;
 
+  // STATUS is read until the core answers OKAY after its sweep
+  task automatic wait_sweep(input string which);
+    polls = 0;
+    do begin
+      bus_read(REG_STATUS, rdata, error);
+      polls++;
+    end while (error && polls < SWEEP_TIMEOUT);
+    if (error) begin
+      fail($sformatf("the control port answered ERROR throughout the %s", which));
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     rst_n      = 1'b1;
@@ -305,14 +288,7 @@ module xcheck_tb;
     bus_read(REG_STATUS, rdata, error);
 
     // Initialization sweep
-    polls = 0;
-    do begin
-      bus_read(REG_STATUS, rdata, error);
-      polls++;
-    end while (error && polls < SWEEP_TIMEOUT);
-    if (error) begin
-      fail("the control port answered ERROR throughout the sweep");
-    end
+    wait_sweep("sweep");
     $display("xcheck: core ready after %0d status reads at %0t", polls, $realtime);
 
     // Registers after reset
@@ -372,14 +348,7 @@ module xcheck_tb;
 
     // The core reset alone, until the core is ready again
     core_reset(1'b0);
-    polls = 0;
-    do begin
-      bus_read(REG_STATUS, rdata, error);
-      polls++;
-    end while (error && polls < SWEEP_TIMEOUT);
-    if (error) begin
-      fail("the control port answered ERROR throughout the second sweep");
-    end
+    wait_sweep("second sweep");
     send_vector({8{12'h7ff, 12'h801}});
 
     repeat (200) @(posedge clk);

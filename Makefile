@@ -167,11 +167,11 @@ signoff: final views xcheck scan-flush equiv check
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function checks and mutants, the reset check, the flow at full size
-# through detailed routing and the GDS, the early sign-off of the placed
-# design, the floorplan and scan checks, and the layout checks of the
-# routed design, and the proof that the final netlist equals the RTL. A miss
-# that signoff/pending lists leaves its run OPEN.
+# Function checks, coverage and mutants, the reset check, the flow at full
+# size through detailed routing, the ECO stage and the GDS, the early
+# sign-off of the placed design, the floorplan and scan checks, the layout
+# checks of the routed design, and the proof that the final netlist equals
+# the RTL. A miss that signoff/pending lists leaves its run OPEN.
 CI_STEPS = function xcheck final equiv early check layout
 
 ci:
@@ -184,7 +184,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants \
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/$(DESIGN_NAME).function
 
 ci-xcheck: xcheck

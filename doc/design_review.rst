@@ -136,11 +136,11 @@ written. The findings are listed in the following table.
        more cell area than the estimate, run 2 entered placement at 65.6%, and
        run 3 grew the box by nine rows to 3,340 × 2,604.02 µm, which makes
        the L 6.99 mm², the most that the die plan's 7 mm² allows.
-     - Floorplan check at every placement. Run 3 entered placement at 63.7%
-       (target 62%, within the check's tolerance of two points) and reached
-       68.1% after placement. Reaching 62% within 7 mm² needs about 0.1 mm²
-       less cell area. Global-route overflow was 29 tracks in run 3, with a
-       clean detailed route.
+     - Floorplan check at every placement. Run 3 entered placement at 63.7%.
+       With equal registers merged in synthesis, run 10 entered placement at
+       61.8% and reached 65.8% after placement. Global-route overflow was 13
+       tracks over the reserve in run 10, each edge with free tracks, and the
+       detailed route was clean.
    * - R10
      - The band between the south row and the notch was 1.7 mm². The lanes,
        operand store, margin unit, control port and outer-product unit needed
@@ -151,10 +151,10 @@ written. The findings are listed in the following table.
        made about 600 µm high (637 µm since run 3). The subordinate moves to
        the west edge beside its pins, and the margin unit into the channel
        beside the trip pins.
-     - Region densities after placement in run 3, 70.3 to 71.2% in the south
-       channels, 70.0% in the middle band, 68.9% in the arm below the north
-       SRAMs, 61% in the west and middle north channels and 9.1% in the east
-       north channel, which is kept free. Layout picture
+     - Region densities after placement in run 10, 68.2 to 68.8% in the
+       south channels, 67.8% in the middle band, 67.0% in the arm below the
+       north SRAMs, 57.5 to 58.1% in the west and middle north channels and
+       7.9% in the east north channel, which is kept free. Layout picture
        ``runs/sarm_layout.png``.
    * - S1
      - A core reset alone during a coefficient load, or with a write still

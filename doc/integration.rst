@@ -180,16 +180,16 @@ Static IR drop is shared between the levels, because the chip's drop to the
 block's pins and the block's own drop add. The block holds its own drop to
 3% on each rail, measured from its TopMetal1 pins. The chip must therefore
 keep the drop from its supply to those pins within its total limit less 3%.
-The block's analysis (run 5) feeds each rail over all of its TopMetal1 pin
-shapes and reads 0.055% on the worst rail. A finer figure needs the chip's
-TopMetal2 pitch, which is not set yet. DRC and LVS of run 5 are clean.
+The block's analysis (run 10) feeds each rail over all of its TopMetal1 pin
+shapes and reads 0.039% on the worst rail. A finer figure needs the chip's
+TopMetal2 pitch, which is not set yet. DRC and LVS of run 10 are clean.
 
 7 Scan
 ======
 
 The block has full scan on 16 chains, with ``scan_in[15:0]`` and
-``scan_out[15:0]``. In run 3 the 23,470 scan flops are stitched into chains
-of 1,466 to 1,467 flops. Each chain has a lockup latch inside the block at
+``scan_out[15:0]``. In run 10 the 22,640 scan flops are stitched into chains
+of 1,415 flops each. Each chain has a lockup latch inside the block at
 every change of clock along it. Every ``scan_out`` is gated by ``scan_en``,
 so the scan outputs are low in functional operation.
 

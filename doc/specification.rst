@@ -33,10 +33,10 @@ Interval              10 vectors (1,140 cycles) at 8 lanes, 20 at 4 lanes
 Pass                  8,192/``LANES`` cycles (1,024 at 8 lanes)
 Trip latency          at most 8,192/``LANES`` + 36 cycles (1,060 at 8 lanes)
 SRAMs                 ten 1024 × 64, 2.64 mm² in all
-Cells                 136,480 with 23,470 registers, before scan and repair
-                      (run 1)
+Cells                 131,566 with 22,640 registers, before scan and repair
+                      (run 7)
 Outline               L-shaped, 3,340 × 2,604.02 µm less a 1,500 × 1,140 µm
-                      notch, 6.99 mm² (run 3)
+                      notch, 6.99 mm², fixed at RTL freeze (section 10)
 ====================  =========================================================
 
 Each measured figure in this document names the run that gave it, either a
@@ -71,7 +71,9 @@ The goals of this specification are stated for eight lanes. A frame every
 1,024 cycles with vectors back to back and a trip latency of at most 1,060
 cycles cannot be met at four lanes, where a pass alone takes 2,048 cycles.
 The 136,480 cells also lie within the capacity of the sign-off command
-(150,000 cells at 130 nm). The excess over the plan is a weakness of the
+(150,000 cells at 130 nm). From run 7 on, synthesis merges registers that
+equal others and runs at high effort, which gives 131,566 cells and 22,640
+registers from the same RTL. The excess over the plan is a weakness of the
 design and is given in section 8.5.
 
 The interval is the smallest divisor of the 250 ms block (250,000 vectors)
@@ -674,8 +676,8 @@ shift      both 20 MHz               1            1
 =========  ========================  ===========  ===============
 
 Full scan uses 16 chains whose lengths are within 5% of each other. Chains are
-stitched by location after global placement. In run 3 the 23,470 scan flops
-form chains of 1,466 to 1,467 flops, so one load takes about 73 µs at 20 MHz.
+stitched by location after global placement. In run 10 the 22,640 scan flops
+form chains of 1,415 flops each, so one load takes about 71 µs at 20 MHz.
 A chain has a lockup latch (sg13g2_dllrq_1, reset tied inactive) at each
 change of clock along it, and no chain ends at a synchronizer's first stage.
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset
@@ -696,7 +698,8 @@ the die plan allows. The core margin is 20.16 µm in x and 22.68 µm in y
 (whole sites and whole rows), and the core covers 6.79 mm² of the L. The
 notch carries no rows, cells, wires or grid.
 
-The box was first 3,340 × 2,570 µm, with 6.87 mm² of L. The first synthesis
+This outline is fixed at RTL freeze (section 10), with 61.8% utilization
+entering placement (run 10). The box was first 3,340 × 2,570 µm, with 6.87 mm² of L. The first synthesis
 gave more cell area than the estimate of section 8.5, and the first layout
 (run 2) entered placement at 65.6% utilization. Run 3 therefore grew the box
 by the nine rows (34.02 µm) that the die plan leaves. The north SRAMs, the
@@ -839,8 +842,8 @@ into a mesh. The rotated SRAMs carry VDD!, VDDARRAY! and VSS! as horizontal
 Metal4 stripes (2.81 µm wide at 11.24 µm pitch), parallel to Metal5, so they
 are joined by the TopMetal1 straps with stacked vias through Metal5. VDDARRAY!
 is joined to VDD. Static IR drop is at most 3% on each rail. The strap widths
-and pitches are set in the power-grid script. The static IR drop of run 5 is
-0.055% (0.66 mV) on the worst rail, with each rail fed over all of its
+and pitches are set in the power-grid script. The static IR drop of run 10 is
+0.039% (0.47 mV) on the worst rail, with each rail fed over all of its
 TopMetal1 pin shapes. That is a lower bound, because the chip's grid above
 the block is left out.
 
@@ -927,30 +930,40 @@ insertion, against the 2.13 mm² of the estimate, and the outline was grown
 for it (section 8.1). The utilization measured by the floorplan check is
 given in the following table.
 
-=====================================  ==========  ==========  ==========
-Figure                                 Estimate    Run 2       Run 3
-=====================================  ==========  ==========  ==========
-L area (mm²)                           6.87        6.87        6.99
-Utilization entering placement         62%         65.6%       63.7%
-Utilization after placement            64 to 66%   70.2%       68.1%
-=====================================  ==========  ==========  ==========
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 Estimate    Run 2       Run 3       Run 10
+=====================================  ==========  ==========  ==========  ==========
+L area (mm²)                           6.87        6.87        6.99        6.99
+Cells entering placement (mm²)         2.46        --          2.53        2.45
+Utilization entering placement         62%         65.6%       63.7%       61.8%
+Utilization after placement            64 to 66%   70.2%       68.1%       65.8%
+=====================================  ==========  ==========  ==========  ==========
 
-The 63.7% of run 3 lies within the check's tolerance of two points, but above
-the 62% target. The L is already at the 7 mm² of the die plan, so reaching
-62% needs about 0.1 mm² less cell area, which only an RTL change can give.
+The L is at the 7 mm² of the die plan, so the 63.7% of run 3 could only come
+down with less cell area. From run 7 on, synthesis merges registers that
+equal others (830 bits, most of them the banks' own copies of the
+sequencer's shared bus stages and the coefficient SRAMs' repeated mask and
+data bits) and runs at high effort. Run 10 entered placement at 61.8%, and
+the outline is fixed there.
 
-The density of each region after placement in run 3 is given in the
+The density of each region after placement in run 10 is given in the
 following table.
 
 ================================================  ==============
 Region                                            Density
 ================================================  ==============
-the three ``south_channel_`` regions              70.3 to 71.2%
-``middle_band``                                   70.0%
-``arm_below_srams``                               68.9%
-``north_channel_west``, ``north_channel_middle``  61%
-``north_channel_east``                            9.1%
+the three ``south_channel_`` regions              68.2 to 68.8%
+``middle_band``                                   67.8%
+``arm_below_srams``                               67.0%
+``north_channel_west``, ``north_channel_middle``  57.5 to 58.1%
+``north_channel_east``                            7.9%
 ================================================  ==============
+
+Global routing of run 10 ends 13 tracks over its reserve of 20% on 13
+edges, at the pin edge of coefficient SRAM 0, in the gap between the two
+coefficient SRAMs and at the notch's inner corner. Each edge still has free
+tracks and the detailed route is clean, but the target of no overflow
+before detailed routing is not met and stays open.
 
 The size of the design is a weakness. At 8 lanes the first synthesis gave
 about 6,400 cells for each lane against the 4,400 of the estimate, and
@@ -973,63 +986,108 @@ the sample rate.
 9.2 Testbench runs
 ------------------
 
-The self-checking testbench is written from the interface specification by
-an engineer other than the RTL's author. It runs in Verilator, with at most
-twelve runs taking under 40 s together. The test lengths of intervals,
-blocks, 6 s periods and rings are programmable, so short runs reach block
-closes, 6 s closes and ring wraps. The planned runs are listed in the
-following table. Run names may change as the testbench is written.
+The self-checking testbench is written from the interface specification,
+apart from the RTL. It runs in Verilator, with twelve runs taking 35.6 s
+together in the sign-off of run 12. The test lengths of intervals, blocks,
+6 s periods and rings are programmable, so short runs reach block closes,
+6 s closes and ring wraps. Every frame is checked against the reference model.
+The runs are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 74
 
    * - Run
      - Checks
    * - ``test=workload``
      - Loads all 128 VOPs, streams vectors back to back to measure the pass
        spacing (``vop_cycles``), streams at the nominal rate to measure the
-       trip latency (``trip_latency_cycles``), and gives the activity for
-       power.
-   * - ``test=block_close``
-     - Vectors back to back across a block close and a 6 s close at short
-       lengths, frame by frame against the model, one frame per interval, and
-       a trip caused by the closing block's own vectors with its latency
-       measured from that boundary.
-   * - ``test=rings``
-     - Several wraps of both rings at short lengths against the model.
-   * - ``test=ecc``
-     - Single and double errors injected into each kind of word, correction
-       and write-back, counts, and the fault flag held through passes and
-       register writes until a sweep ends.
+       trip latency (``trip_latency_cycles``) and gives the activity for
+       power. Then the last VOP of each lane is made the worst of a frame in
+       turn.
+   * - ``test=stream`` (seeds 62 and 2)
+     - Vectors back to back across block closes, 6 s closes and ring wraps at
+       short lengths, one frame per interval, and trips caused by the closing
+       interval's own vectors, with their latency measured from that boundary.
+   * - ``test=smallest``
+     - Every length at 1, with one history word updated back to back, and the
+       predictive form at both ends of K with vectors at random gaps.
    * - ``test=convert``
-     - Rounding and saturation at the edges of the operand range, large K,
-       and writes of shifts, K, classes and limits around a boundary.
-   * - ``test=coef_access``
-     - A coefficient read and two writes during back-to-back passes, with the
-       data, the effect of a write on the next pass and the wait-state bound.
-   * - ``test=ahb``
-     - Every register and every ERROR case, and a read and a write in the
-       first cycle after a fabric reset.
-   * - ``test=resets``
-     - Each reset alone at its minimum length in mid-traffic, an access in
-       the first cycle after each reset ends, a core reset in each cycle of a
-       coefficient write with a full read-back, and a fabric reset in each
-       cycle of a transfer.
-   * - ``test=reset_random``
-     - Both resets at their minimum lengths, alone and together, from a random
-       start state.
+     - Rounding and saturation at the edges of the operand range, at small and
+       large shifts.
+   * - ``test=coefficients``
+     - Coefficient reads and writes during back-to-back passes and with no
+       pass running, with the data, the effect of a write on the next pass and
+       the wait-state bound.
+   * - ``test=protocol``
+     - Every register with its reserved bits, coefficient packing and sign
+       extension, IDLE and BUSY, size and alignment, unmapped and read-only
+       addresses, ERROR followed by a legal transfer, HREADY held low and the
+       CTRL rules.
+   * - ``test=core_reset``
+     - Core resets in mid-traffic from random states and in each cycle of a
+       register write and of a coefficient write, with the neighbouring
+       coefficients read back, and an interval at production length after a
+       reset.
+   * - ``test=fabric_reset``
+     - Fabric resets in mid-traffic and in each cycle of a register write and
+       read, each followed by an access in the first cycle after release, a
+       coefficient read dropped by the reset and a coefficient write held by
+       the full buffer, while the core keeps supervising.
+   * - ``test=both_resets``
+     - Both resets together at their minimum lengths, from random states and
+       in each cycle of a transfer between the clocks, with a first access as
+       ``hresetn`` ends.
    * - ``test=enable``
-     - The first pass after enable against the model, the trip flags while
-       disabled and until the first pass after re-enable, and vectors summed
-       while disabled.
+     - Vectors summed while disabled, the trip flags until the first frame
+       after enable, disable during a pass and within one pass, new lengths
+       waiting for a sweep, the reinit rules and registers written during a
+       pass taking effect at the next boundary as one set.
+   * - ``test=ecc``
+     - Single errors at every bit of every bank and at the 6 min sums, the
+       corrected value written back and counted, errors seen by passes, and a
+       double error latching the fault until a sweep clears it.
 
 9.3 Mutants and coverage
 ------------------------
 
-Mutants are run from the first landing whose testbench passes, and a mutant
-that survives is answered with a better test. Coverage is collected from RTL
-freeze on.
+The sign-off command's mutant check ran from the first landing whose
+testbench passed, and each survivor was answered with a better test. The
+whole sign-off of run 12 caught 27 of 30 mutants drawn over all modules (bar
+26) and 18 of 20 in control logic (bar 14), and the runs covered 98.6% of
+the lines and 96.5% of the branches. Coverage has been part of CI since the
+RTL freeze.
+
+Five mutants of the draws survive because no legal input sequence makes
+them visible at the ports. They are listed in the following table, with the
+reason for each. They are weaknesses of the design, not of the testbench,
+and no design change was made to remove them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why it is not seen at the ports
+   * - The bridge's seen-low flag stuck at 1, and the request synchronizer's
+       first stage without reset
+     - Each core reset starts a sweep, during which every access is answered
+       ERROR without effect, and the fabric drops its request within three
+       ``hclk`` cycles of core ready falling. A request left high across a
+       core reset therefore cannot be performed.
+   * - The fabric-active term of the bridge's drop condition stuck at 1
+     - The fabric reset and the request pass through the same two-flop
+       synchronizer, and the request is low for at least three ``hclk``
+       cycles after ``hresetn`` is released. Fabric not active therefore
+       always comes with the request low, and the term is redundant.
+   * - The sequencer's capture select inverted in the update phase
+     - The update and partial-sum phases capture on the same micro-ops, and
+       an extra capture in the vector phase is overwritten before it is read.
+   * - A bank's countdown of the older forwarded write inverted
+     - No micro-op program of the sequencer reads a word written two
+       micro-ops earlier, so forwarding from the older of the two writes in
+       flight (section 3.3) is never used. It is kept because the pipeline
+       must stay exact for any program, but it is not exercised.
 
 9.4 Netlist, scan and four-state runs
 -------------------------------------
@@ -1049,14 +1107,45 @@ The last netlist of the flow is proved equivalent to the RTL with
 Sign-off covers setup and hold in both modes at the slow and fast corners
 with extracted parasitics and 5% OCV, the port budgets, clock-domain
 crossings, slew, capacitance and fanout, placement, routing, antennas, the
-power grid and static IR drop, and DRC and LVS without waivers. If the
-constraints limit the slew on clock paths, that slew is measured at every pin
-of the clock tree on the final layout, at each corner and mode. A project
-script holds the placed design to the floorplan and scan targets:
-utilization over the L, keep-outs, pin sides, SRAM orientation, chains and
-routing layers.
+power grid and static IR drop, and DRC and LVS without waivers. The
+constraints set no slew limit on clock paths, so the clock tree is held to
+the Liberty limits that sign-off checks on every pin, and no measurement of
+its own is made. The clock slew that sign-off reads at the typical corner is
+59 ps (run 10). A project script holds the placed design to the
+floorplan and scan targets: utilization over the L, region densities,
+keep-outs, pin sides, SRAM orientation, chains and routing layers.
 
-Run 5 passed every check of the logic, timing, layout and decks groups,
-DRC and LVS included, and coverage reached 98.3% of lines and 95.5% of
-branches. Gate-level simulation has not been run yet, and the mutant score
-(24 of 30) is short of its bar.
+The whole sign-off of run 12 (``make signoff``) ended ``SIGNOFF PASS``.
+Every check of the function, logic, timing, layout and decks groups passed,
+gate-level simulation, DRC and LVS included. The project's own checks
+(floorplan and scan targets, four-state reset, scan flush and the
+equivalence proof) passed on the same database. Each of the floorplan
+check's targets was seen to fail once on a bad input (runs 7 to 10). The
+one target open is no overflow at global routing (section 8.5 and the run
+records).
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit ``d388c57``. The files of the design (``rtl/``,
+in the order of ``design.json``) have not changed since, and runs 5 to 12
+were built from them. The freeze fixes the outline from the cell area that
+run 10 measured entering placement, as given in the following table.
+
+======================================  ========================================
+Item                                    Value
+======================================  ========================================
+RTL                                     commit ``d388c57``
+Bounding box (``die_area_um2``)         3,340 × 2,604.02 µm, 8,697,427 µm²
+Notch                                   1,500 × 1,140 µm, from (1,840, 1,464.02)
+L area                                  6,987,427 µm² (6.99 mm²)
+Placement area (L less SRAMs, halos)    3.968 mm²
+Cells entering placement                2.453 mm², 61.8% (run 10)
+======================================  ========================================
+
+At 62% the cells would fill 3.957 mm², 0.011 mm² less than the placement
+area, which is less than one row across the middle band. The outline
+therefore stays as it is. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, and the run that follows it is
+recorded with that reason.
+

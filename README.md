@@ -11,54 +11,76 @@ northeast corner is left to the coupler receiver.
 
 ![Routed layout of sarm](runs/sarm_layout.png)
 
-The picture is the routed layout of run 4 (commit `b66bd70`), with the six
+The picture is the routed layout of run 10 (commit `d7d1965`), with the six
 south history banks, the two north banks and the two coefficient SRAMs
 standing tall around the middle band of lanes and operand store.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off (run 6, commit
-`bc1637a`) ends `SIGNOFF OPEN`: 28 checks pass, DRC, LVS, gate-level
-simulation and coverage included, and only the mutant score (24 of 30 over
-all modules, against 26) is open. RTL freeze has not been declared. Open
-items are listed in `signoff/pending` with their figures, and in the table
-below.
+The whole sign-off passes: run 12 (`make signoff` on commit `109834e`) ends
+`SIGNOFF PASS` with 29 checks passed, and the project's own checks (floorplan
+and scan targets, four-state reset, scan flush, equivalence proof) pass on
+the same database. One target that the sign-off command does not measure is
+not met: global routing still ends 13 tracks over its reserve before
+detailed routing, each edge with free tracks. Three attempts (soft
+blockages at the channel mouths in run 2, less cell area in run 7 and a
+blockage at the notch corner in run 9) brought it down to 13 tracks, the
+best on the frozen outline. The rest sits at the coefficient SRAMs'
+pin edges and the notch corner. It stands in `signoff/pending` with its
+figure, and the detailed route is clean.
 
-Targets against measured results are given in the following table. Run 4
-is the flow of commit `b66bd70`, with the sign-off command's timing and
-electrical checks on its routed design; the bench figures come from the
-sign-off command's bench check on the same RTL. The runs are recorded in
+RTL freeze is declared at commit `d388c57` (design specification, section
+10). The outline is fixed with it: a bounding box of 3,340 × 2,604.02 µm
+(`die_area_um2` 8,697,427) less a 1,500 × 1,140 µm notch, which leaves an L
+of 6,987,427 µm² (6.99 mm²). After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
+
+Targets against measured results are given in the following table. The
+layout figures come from run 10, whose database runs 11 and 12 signed off
+whole; the function figures come from run 12. The runs are recorded in
 `runs/`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.771 ns | setup slack +0.42 ns (sign-off `slack`) | run 4 |
-| Hold, slow and fast corners | ≥ 0 | +0.09 ns (sign-off `slack`) | run 4 |
-| Placed WNS, slow corner, scan flops and OCV | ≥ −0.44 ns | −0.094 ns | run 3 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass (sign-off `electrical`) | run 4 |
-| Pass spacing (`bench_vop_cycles`) | ≤ 1,024 cycles | 1,024 | bench |
-| Trip latency (`bench_trip_latency_cycles`) | ≤ 1,060 cycles | 1,052 | bench |
-| Cells at first synthesis | about 105,000 (plan) | 136,480 at 8 lanes, 103,512 at 4 | run 1 |
-| Utilization entering placement (L less SRAMs and halos) | 62% | 63.7% | run 3 |
-| L area | ≤ 7 mm² | 6.99 mm² (box 3,340 × 2,604 µm) | run 3 |
-| Scan chains | 16 within 5% | 16 of 1,466 to 1,467 flops | run 3 |
-| Router violations | 0 | 0 | run 4 |
-| Static IR drop | ≤ 3% per rail | 0.055%, fed over every TopMetal1 pin (a lower bound) | run 5 |
-| DRC, LVS | clean | 0 markers, 0 faults (extra and density rules not run) | run 5 |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 (open), 17 of 20 | run 6 |
-| Coverage | 90% lines and branches | 98.3% lines, 95.5% branches | run 5 |
-| Gate-level simulation | every run, four starts | 24 of 24 items pass | run 6 |
+| Core clock, slow corner, 5% OCV | 8.771 ns | setup slack +0.647 ns (sign-off `slack`) | run 10 |
+| Hold, slow and fast corners | ≥ 0 | +0.079 ns (sign-off `slack`) | run 10 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass (sign-off `electrical`) | run 10 |
+| Pass spacing (`bench_vop_cycles`) | ≤ 1,024 cycles | 1,024 | run 12 |
+| Trip latency (`bench_trip_latency_cycles`) | ≤ 1,060 cycles | 1,052 | run 12 |
+| Cells | about 105,000 (plan) | 131,566 at 8 lanes (136,480 at run 1, 103,512 at 4 lanes) | run 7 |
+| Utilization entering placement (L less SRAMs and halos) | 62% | 61.8% | run 10 |
+| L area | ≤ 7 mm² | 6.99 mm² | run 10 |
+| Scan chains | 16 within 5% | 16 of 1,415 flops | run 10 |
+| Global-route overflow | none | 13 tracks over the reserve on 13 edges (open) | run 10 |
+| Router violations | 0 | 0 | run 10 |
+| Static IR drop | ≤ 3% per rail | 0.039%, fed over every TopMetal1 pin (a lower bound) | run 10 |
+| DRC, LVS | clean | 0 markers, 0 faults (extra and density rules not run) | run 10 |
+| Power, workload run | none set | 35.4 mW | run 10 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | run 12 |
+| Coverage | 90% lines and branches | 98.6% lines, 96.5% branches | run 12 |
+| Gate-level simulation | every run, four starts | 24 of 24 items pass | run 12 |
+
+The five mutants that survive, and why no port shows them, are given in the
+design specification, section 9.3. The other weaknesses are listed there
+and in the integration notes: the cell count is 25% over the plan, the IR
+drop is a lower bound, the RTL check rests the lane accumulators on random
+cycles, and the equivalence proof frees the registers because of the
+lockup latches.
 
 ## Test command
 
     make ci
 
-`make ci` runs the sign-off command's function checks (lock, design, bench
-and mutants), the four-state reset check, the layout flow at full size
-through detailed routing and the GDS, the early sign-off of the placed
-design, the project's floorplan and scan check, and the sign-off layout
-checks of the routed design (macros, grid, routing, slack). It ends on a
-line that counts the steps passed and failed.
+`make ci` runs the sign-off command's function checks (lock, design, bench,
+coverage and mutants), the four-state reset check, the layout flow at full
+size through detailed routing, the ECO stage and the GDS, the proof that the
+final netlist equals the RTL, the early sign-off of the placed design, the
+project's floorplan and scan check, and the sign-off layout checks of the
+routed design (macros, grid, routing, slack). It ends on a line that counts
+the steps passed and failed.
+
+`make signoff` builds the GDS and the hand-off views, runs the project's own
+checks and then the whole sign-off.
 
 ## Layout
 
@@ -68,7 +90,7 @@ line that counts the steps passed and failed.
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `tests/` | the four-state reset and scan flush testbenches |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | layout scripts by stage and their settings (`flow/config.mk`) |
+| `flow/` | layout scripts by stage, ECO included, and their settings (`flow/config.mk`) |
 | `scripts/` | the floorplan and scan check, the scan flush simulation |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |

@@ -15,8 +15,18 @@ Run   Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Area
 4     b66bd70  GDS         +0.419    0         +0.092     29         0      6.99 mm²   setup margin
 5     d388c57  sign-off    +0.419    0         +0.092     --         0      6.99 mm²   22 checks pass
 6     bc1637a  sign-off    +0.419    0         +0.092     --         0      6.99 mm²   OPEN, mutants
+7     5160f9d  GDS         +0.747    0         +0.100     32         0      6.99 mm²   registers merged
+8     b628f57  GDS         +0.581    0         +0.100     33         0      6.99 mm²   reserve kept
+9     b628f57  sign-off    +0.946    0         +0.100     13         0      6.99 mm²   scan_en slew
+10    d7d1965  sign-off    +0.647    0         +0.079     13         0      6.99 mm²   22 checks pass
+11    48b7b7d  sign-off    +0.647    0         +0.079     13         0      6.99 mm²   PASS, recorded
+12    109834e  sign-off    +0.647    0         +0.079     13         0      6.99 mm²   PASS, make signoff
 ====  =======  ==========  ========  ========  =========  =========  =====  =========  ================
 
-Run 1's slack is before repair, with ideal clocks and wires by fan-out. The
-others are the sign-off command's; areas are the
-L's, SRAMs included, except run 1's, which is the synthesized cell area.
+Run 1's slack is before repair, with ideal clocks and wires by fan-out.
+Runs 7 to 9 give the flow's own slack after the ECO stage, and the others
+the sign-off command's. Run 8 is commit ``b628f57`` with a 15% reserve on
+the vertical layers in global routing, and runs 7 to 10 are recorded
+together, as are runs 11 and 12, which signed off the database of run 10. Overflow is in tracks over the global router's reserve. Areas are
+the L's, SRAMs included, except run 1's, which is the synthesized cell
+area.

@@ -1099,7 +1099,11 @@ short four-state simulation checks that no control output (``smp_ready``,
 ``trip_flags``, ``mrg_valid``, ``ahb_hreadyout``, ``ahb_hresp``) is unknown
 after reset, with the SRAM contents unknown until the sweep has written them.
 The last netlist of the flow is proved equivalent to the RTL with
-``scan_en`` held at 0.
+``scan_en`` held at 0. The proof leaves the registers free rather than
+paired one to one, because the lockup latches of the chains have no
+counterpart in the RTL. The sign-off command's own RTL check rests 2,318 of
+73,287 compare points, the lane accumulators, on 20,000 random cycles
+rather than a proof (run 12).
 
 9.5 Implementation checks
 -------------------------

@@ -18,7 +18,7 @@ standing tall around the middle band of lanes and operand store.
 ## Status
 
 The whole sign-off passes: run 12 (`make signoff` on commit `109834e`) ends
-`SIGNOFF PASS` with 29 checks passed, and the project's own checks (floorplan
+`SIGNOFF PASS` with 30 checks passed, and the project's own checks (floorplan
 and scan targets, four-state reset, scan flush, equivalence proof) pass on
 the same database. One target that the sign-off command does not measure is
 not met: global routing still ends 13 tracks over its reserve before
@@ -61,11 +61,11 @@ whole; the function figures come from run 12. The runs are recorded in
 | Gate-level simulation | every run, four starts | 24 of 24 items pass | run 12 |
 
 The five mutants that survive, and why no port shows them, are given in the
-design specification, section 9.3. The other weaknesses are listed there
-and in the integration notes: the cell count is 25% over the plan, the IR
-drop is a lower bound, the RTL check rests the lane accumulators on random
-cycles, and the equivalence proof frees the registers because of the
-lockup latches.
+design specification, section 9.3. Its sections 8.4, 8.5 and 9.4 give the
+other weaknesses: the cell count is 25% over the plan, the IR drop is a
+lower bound, the RTL check rests the lane accumulators on random cycles,
+and the equivalence proof frees the registers because of the lockup
+latches.
 
 ## Test command
 

@@ -6,22 +6,23 @@ Each run that decided something is listed in the following table, with a
 record of its own beside this file. WNS and hold are at the slow and fast
 corners with 5% derates and the specification's uncertainty.
 
-====  =======  ==========  ========  ========  =========  =========  =====  =========  ================
-Run   Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Area       Decided
-====  =======  ==========  ========  ========  =========  =========  =====  =========  ================
-1     4f979a7  synthesis   −1.75     −438.9    --         --         --     4.885 mm²  ``LANES`` = 8
-2     7cfb134  GDS         +0.454    0         +0.083     5 to 7     0      6.87 mm²   outline too small
-3     b44de0f  GDS         −0.016    0         +0.084     29         0      6.99 mm²   outline at 7 mm²
-4     b66bd70  GDS         +0.419    0         +0.092     29         0      6.99 mm²   setup margin
-5     d388c57  sign-off    +0.419    0         +0.092     --         0      6.99 mm²   22 checks pass
-6     bc1637a  sign-off    +0.419    0         +0.092     --         0      6.99 mm²   OPEN, mutants
-7     5160f9d  GDS         +0.747    0         +0.100     32         0      6.99 mm²   registers merged
-8     b628f57  GDS         +0.581    0         +0.100     33         0      6.99 mm²   reserve kept
-9     b628f57  sign-off    +0.946    0         +0.100     13         0      6.99 mm²   scan_en slew
-10    d7d1965  sign-off    +0.647    0         +0.079     13         0      6.99 mm²   22 checks pass
-11    48b7b7d  sign-off    +0.647    0         +0.079     13         0      6.99 mm²   PASS, recorded
-12    109834e  sign-off    +0.647    0         +0.079     13         0      6.99 mm²   PASS, make signoff
-====  =======  ==========  ========  ========  =========  =========  =====  =========  ================
+====  =======  ============  ========  ========  =========  =========  =====  =========  ================
+Run   Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Area       Decided
+====  =======  ============  ========  ========  =========  =========  =====  =========  ================
+1     4f979a7  synthesis     −1.75     −438.9    --         --         --     4.885 mm²  ``LANES`` = 8
+2     7cfb134  GDS           +0.454    0         +0.083     5 to 7     0      6.87 mm²   outline too small
+3     b44de0f  GDS           −0.016    0         +0.084     29         0      6.99 mm²   outline at 7 mm²
+4     b66bd70  GDS           +0.419    0         +0.092     29         0      6.99 mm²   setup margin
+5     d388c57  sign-off      +0.419    0         +0.092     --         0      6.99 mm²   22 checks pass
+6     bc1637a  sign-off      +0.419    0         +0.092     --         0      6.99 mm²   OPEN, mutants
+7     5160f9d  GDS           +0.747    0         +0.100     32         0      6.99 mm²   registers merged
+8     b628f57  GDS           +0.581    0         +0.100     33         0      6.99 mm²   reserve kept
+9     b628f57  sign-off      +0.946    0         +0.100     13         0      6.99 mm²   scan_en slew
+10    d7d1965  sign-off      +0.647    0         +0.079     13         0      6.99 mm²   22 checks pass
+11    48b7b7d  sign-off      +0.647    0         +0.079     13         0      6.99 mm²   PASS, recorded
+12    109834e  sign-off      +0.647    0         +0.079     13         0      6.99 mm²   PASS, make signoff
+13    3daebbb  global route  --        --        --         5 to 17    --     6.99 mm²   trials not taken
+====  =======  ============  ========  ========  =========  =========  =====  =========  ================
 
 Run 1's slack is before repair, with ideal clocks and wires by fan-out.
 Runs 7 to 9 give the flow's own slack after the ECO stage, and the others

@@ -25,9 +25,11 @@ not met: global routing still ends 13 tracks over its reserve before
 detailed routing, each edge with free tracks. Three attempts (soft
 blockages at the channel mouths in run 2, less cell area in run 7 and a
 blockage at the notch corner in run 9) brought it down to 13 tracks, the
-best on the frozen outline. The rest sits at the coefficient SRAMs'
-pin edges and the notch corner. It stands in `signoff/pending` with its
-figure, and the detailed route is clean.
+best signed-off figure on the frozen outline. Three more trials judged at
+global routing (run 13) reached 5 tracks at best, single tracks spread
+over SRAM corners and the notch corner, and were not taken into the design.
+The overflow stands in `signoff/pending` with its figure, and the detailed
+route is clean.
 
 RTL freeze is declared at commit `d388c57` (design specification, section
 10). The outline is fixed with it: a bounding box of 3,340 × 2,604.02 µm

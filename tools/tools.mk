@@ -20,6 +20,7 @@ export ECO_HOOK_TCL       = tools/hooks/eco.tcl
 
 # Pictures, the GDS merge and hand-off checks run on open tools
 OPENROAD_RUN   = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+TIMER_RUN      = sta -no_init -exit
 KLAYOUT_RUN    = klayout -zz
 
 PNR_TOOL_FILES = tools/tools.mk $(wildcard tools/hooks/*.tcl)

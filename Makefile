@@ -111,6 +111,13 @@ SIGNOFF_CORNER_fast = fast_1p32V_m40C
 RC_slow             = rcmax
 RC_fast             = rcmin
 
+# Liberty of each corner, as the layout reads it
+SRAM_LIB_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CELL_LIB_DIR        = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+CORNER_LIBS_slow    = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/$(SRAM_MACRO)_slow_1p08V_125C.lib
+CORNER_LIBS_typ     = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB_DIR)/$(SRAM_MACRO)_typ_1p20V_25C.lib
+CORNER_LIBS_fast    = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_DIR)/$(SRAM_MACRO)_fast_1p32V_m55C.lib
+
 LAYOUT_SUMS  = $(HANDOFF_DIR)/work/layout.sha256
 SIGNOFF_SUMS = $(HANDOFF_DIR)/work/signoff.sha256
 
@@ -137,9 +144,14 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)
 	  -rd def_file=$(FINAL_DEF) -rd tech_lef=$(TECH_LEF) -rd lef_file=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 	  >> $(HANDOFF_DIR)/work/abstract.log 2>&1
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+# Constraints of each mode and corner that load with the netlist alone: the
+# port budgets name the reference pin that sign-off timed them from. The
+# stem is MODE_CORNER.
+$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_%.sdc: $(SIGNOFF_SUMS) flow/handoff_sdc.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 flow/handoff_sdc.py constraints/$(DESIGN_NAME)_$(word 1,$(subst _, ,$*)).sdc \
+	  $(SIGNOFF_DIR)/timing/$(word 1,$(subst _, ,$*))/$(SIGNOFF_CORNER_$(word 2,$(subst _, ,$*)))/effective.sdc \
+	  $@ --mode $(word 1,$(subst _, ,$*)) --corner $(word 2,$(subst _, ,$*))
 
 # One session for each mode and corner, on sign-off's parasitics of that
 # corner. The stem is MODE_CORNER.
@@ -172,8 +184,9 @@ $(HANDOFF_DIR)/clock_report.txt: $(HANDOFF_DIR)/work/clock_slow.txt $(HANDOFF_DI
 
 MODES         = func shift
 VIEWS         = $(addprefix $(HANDOFF_DIR)/,$(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v \
-                  $(DESIGN_NAME)_pg.v $(foreach mode,$(MODES),sdc/$(DESIGN_NAME)_$(mode).sdc))
+                  $(DESIGN_NAME)_pg.v)
 TIMING_VIEWS  = $(addprefix $(HANDOFF_DIR)/,clock_report.txt signoff_report.json \
+                  $(foreach mode,$(MODES),$(foreach corner,slow typ fast,sdc/$(DESIGN_NAME)_$(mode)_$(corner).sdc)) \
                   $(foreach mode,$(MODES),$(foreach corner,slow typ fast,lib/$(DESIGN_NAME)_$(mode)_$(corner).lib)) \
                   $(foreach corner,slow fast,spef/$(DESIGN_NAME)_$(corner)_$(RC_$(corner)).spef) \
                   $(foreach mode,$(MODES),$(foreach corner,slow fast,timing/$(mode)_$(corner)/setup.rpt)))
@@ -188,7 +201,11 @@ clock-report: $(HANDOFF_DIR)/clock_report.txt
 # Every view, then the check that holds them to each other
 handoff: $(VIEWS) $(TIMING_VIEWS)
 	scripts/check_views $(HANDOFF_DIR) flow/config.mk --def $(FINAL_DEF) --map $(KIT_LAYER_MAP) \
-	  --sram-gds $(KIT_SRAM_GDS) --name $(DESIGN_NAME) | tee $(HANDOFF_DIR)/check_views.log
+	  --sram-gds $(KIT_SRAM_GDS) --name $(DESIGN_NAME) \
+	  --timer "$(TIMER_RUN)" --load-script flow/handoff_sdc_load.tcl \
+	  --effective '$(SIGNOFF_DIR)/timing/{mode}/{corner}/effective.sdc' \
+	  $(foreach corner,slow typ fast,--corner $(corner) $(SIGNOFF_CORNER_$(corner)) $(CORNER_LIBS_$(corner))) \
+	  | tee $(HANDOFF_DIR)/check_views.log
 
 # ----------------------------------------------------------------------------
 # Picture and checks

@@ -61,8 +61,8 @@ in ``DIR``. The default is ``build/signoff/sarm``, and a clean checkout
 runs the whole sign-off first because its report is missing. The target
 first checks that the sign-off run judged exactly this DEF, this GDS and
 both constraint files, and it ends with the view check of section 2.3.
-``make views`` writes the layout, the abstract, the netlists and the
-constraints alone, without a sign-off run. The views were built first
+``make views`` writes the layout, the abstract and the netlists alone,
+without a sign-off run. The views were built first
 from run 15's partial sign-off run, and then by ``make handoff`` from the
 whole sign-off runs 16 and 17, whose figures are the same. Run 18 built
 them by ``make handoff`` alone from a clean checkout, the layout and the
@@ -102,8 +102,14 @@ The views are listed in the following table, with paths relative to
      - Scan-inserted netlist of the final layout without fill cells, and the
        same with the supply connections.
    * - Constraints
-     - ``sdc/sarm_func.sdc``, ``sdc/sarm_shift.sdc``
-     - The committed constraints of each mode, as signed off.
+     - ``sdc/sarm_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
+       ``typ`` and ``fast``
+     - The constraints of each mode as signed off at that corner: clocks,
+       case analysis, derates, drivers, loads and port budgets, with each
+       budget referred to the register clock pin that sign-off took as the
+       mean clock arrival at that corner (section 6). Each file loads with
+       ``sarm.v`` and the corner's Liberty alone, and sources or names no
+       other file.
    * - Parasitics
      - ``spef/sarm_slow_rcmax.spef``, ``spef/sarm_fast_rcmin.spef``
      - Sign-off's extraction of the final layout, maximum RC for the slow
@@ -146,6 +152,11 @@ typical    1.20 V, 25 °C     1.20 V, 25 °C     nominal extraction (not handed 
 fast       1.32 V, −40 °C    1.32 V, −55 °C    nominal extraction, capacitance × 0.88
 =========  ================  ================  ===================================
 
+The chip's timer reads, for each mode, the constraints of the corner that it
+times: ``slow`` with the slow models or ``sarm_slow_rcmax.spef`` for setup,
+``fast`` with the fast ones for hold, and ``typ`` with the typical models.
+The files of one mode differ only in the reference pins of the port budgets.
+
 The kit's extraction rules are nominal only, so sign-off scales the
 capacitance for the slow and fast corners. The two SPEF files of run 15
 therefore differ only in their capacitance unit (``*C_UNIT 1.12 PF`` and
@@ -186,6 +197,11 @@ and exits with 1 on any mismatch. It compares the following:
 - every signal pin lies in the L and can be reached from outside it on its
   own layer within 1 µm without crossing an obstruction, and the supply pins
   are on TopMetal1;
+- each constraints file names no file and runs no command that reads one
+  (``source``, ``read_*``, a path), loads in the open timer OpenSTA with
+  ``sarm.v`` and the corner's Liberty alone without a warning or an error,
+  and, written back by the timer, gives exactly the constraints that
+  sign-off timed at that mode and corner (its ``effective.sdc``);
 - the GDS has one top cell ``sarm`` and no shape inside the notch, every LEF
   pin has its pin shape, drawn metal and label on the layers of the kit's
   layer map, no cell is empty that the kit's SRAM layout does not leave
@@ -193,8 +209,10 @@ and exits with 1 on any mismatch. It compares the following:
   every DEF component is placed in the GDS as often as in the DEF.
 
 On the views of runs 15 and 16 the check passed with 359 signal pins, 2
-supplies, 23 files and no miss. It was seen to fail on three bad inputs, each a copy
-of these views with one file changed, as given in the following table.
+supplies, 23 files and no miss, and with the constraints of release 1.0.1
+on the views of run 18 with 27 files and no miss. It was seen to fail on
+six bad inputs, each a copy of these views with one file changed, as given
+in the following table.
 Every run ended with exit status 1.
 
 .. list-table::
@@ -213,6 +231,21 @@ Every run ended with exit status 1.
    * - a Metal2 obstruction over the whole box added to the LEF
      - 2
      - ``MISS LEF obstruction on Metal2 reaches into the notch``
+   * - ``source /opt/signoff/sdc.tcl`` added to
+       ``sdc/sarm_func_slow.sdc``
+     - 1
+     - ``MISS sdc/sarm_func_slow.sdc line 6 names a file or command outside
+       the hand-off``
+   * - the ``hclk`` reference pin of ``sdc/sarm_func_slow.sdc`` renamed to
+       one that the netlist lacks
+     - 1
+     - ``MISS sdc/sarm_func_slow.sdc does not load with the netlist at
+       corner slow (exit 1)``
+   * - the sample bus budget of ``sdc/sarm_func_slow.sdc`` cut from 40% to
+       35% of the period
+     - 1
+     - ``MISS sdc/sarm_func_slow.sdc gives 194 constraints that sign-off did
+       not time and lacks 194 that it did``
 
 The sums check accepts a sign-off run whatever its verdict and only records
 it, so the views must be built from a run that ended ``SIGNOFF PASS``, as
@@ -483,15 +516,23 @@ minimum outside delay of every group is 0 ns.
      - sg13g2_buf_4, loads as in the functional mode but 20 fF on
        ``smp_ready``
 
-The committed constraints take the mean arrival from the SDC procedures of
-the sign-off command (``source /opt/signoff/sdc.tcl``), so a flow without
-them must read the constraints as sign-off resolved them
-(``timing/MODE_CORNER/effective.sdc``).
-There each budget refers to the clock pin of the register whose arrival is
-nearest the mean, chosen again at each corner. For ``clk`` at the slow
-corner of run 15 that is
-``u_history.g_bank[1].u_bank.previous_addr_q[0]$_DFF_P_/CLK``
-at 2.632 ns.
+The committed constraints take the mean arrival from SDC procedures of the
+sign-off command, which the chip's timer does not have. The hand-off
+constraints (``sdc/sarm_MODE_CORNER.sdc``) resolve it as sign-off did:
+each budget refers to the clock pin of the register that sign-off took as
+the mean arrival, chosen again at each corner, so the chip reads the file
+of the corner that it times (section 2.2). The reference pins of the
+functional mode in run 18 are given in the following table.
+
+======  ==============================================================  ===============================================
+Corner  ``clk``                                                         ``hclk``
+======  ==============================================================  ===============================================
+slow    ``u_history.g_bank[1].u_bank.previous_addr_q[0]$_DFF_P_/CLK``   ``u_control.u_ahb.hrdata_q[4]$_DFFE_PN0P_/CLK``
+typ     ``u_history.g_bank[0].u_bank.last_addr_q[4]$_DFF_P_/CLK``       ``u_control.u_ahb.wdata_q[5]$_DFFE_PP_/CLK``
+fast    ``u_history.g_bank[0].u_bank.u_sram.dout_q[50]$_DFFE_PP_/CLK``  ``u_control.u_ahb.addr_q[2]$_DFFE_PP_/CLK``
+======  ==============================================================  ===============================================
+
+Shift mode uses the same pins.
 
 In the functional mode ``scan_en`` and ``test_mode`` are held at 0, and in
 shift mode ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` at 1, by

@@ -202,6 +202,10 @@ Address          Name                Access  Content
 0x0028           ECC_CORRECTED       RO      [15:0] corrected single errors
 0x002C           ECC_UNCORRECTED     RO      [15:0] uncorrectable errors
 0x0030           INTERVAL_COUNT      RO      boundaries since the last sweep
+0x0034           TRIP_RECORD         RW1C    [0] 10 s, [1] 6 min, [2] predictive;
+                                             release 1.1, section 8
+0x0038           TRIP_FIRST          RO      boundary of the first recorded trip;
+                                             release 1.1, section 8
 0x0040-0x004C    CLASS0 to CLASS3    RW      bit i of CLASSj is cls of VOP 32j + i
 0x0050-0x007C    LIMIT_LO, LIMIT_HI  RW      L[c][f] bits [31:0] at 0x0050 + 8·(3c + f),
                                              bits [47:32] in [15:0] of the next word
@@ -210,7 +214,8 @@ Address          Name                Access  Content
 ===============  ==================  ======  ==========================================
 
 The reset values are zero, except the lengths, which reset to the production
-values of section 4.3.
+values of section 4.3. Release 1.0 has no TRIP_RECORD or TRIP_FIRST: both
+addresses are unmapped there and answer with ERROR.
 
 4.2 Control and status
 ----------------------
@@ -372,3 +377,66 @@ enable set                                   from the next boundary
 enable cleared                               flags set at once, running pass finishes
 length changed                               at the end of the next sweep
 ===========================================  ==========================================
+
+8 Trip record
+=============
+
+Release 1.1 adds a record of trips, so that a trip that lasts one frame is
+not lost between two reads of the control port. Release 1.0 lacks it.
+
+8.1 Registers
+-------------
+
+TRIP_RECORD (0x0034, read, write one to clear) holds one bit per form: [0]
+10 s, [1] 6 min, [2] predictive. Bits [31:3] read as zero and ignore writes.
+Every frame that is sent sets bit f when form f trips in that frame, that is
+when bit f of the frame's word 0 is 1 (section 3.6), whatever ``enable`` and
+the trip flags show at the time. The bit is set in the cycle in which word 0
+is on ``mrg_data``, reads as 1 from the next cycle on, and holds until
+software writes a 1 to it. Writing 0 to a bit leaves it unchanged. A write
+to TRIP_RECORD gets OKAY.
+
+TRIP_FIRST (0x0038, read only) holds the number n of the boundary whose
+frame set a bit of TRIP_RECORD while all three bits were 0: the value of
+INTERVAL_COUNT during interval n, all 32 bits, so that its bits [15:0] equal
+bits [31:16] of that frame's word 0. It holds that number until TRIP_RECORD
+is all zero again, and reads as zero while TRIP_RECORD is zero. A write to
+TRIP_FIRST gets ERROR, like any write to a read-only register.
+
+8.2 Resets and sweeps
+---------------------
+
+- A core reset clears both registers. An access in the first cycle after the
+  core's reset and sweep end reads them as zero.
+- A fabric reset does not touch them: they are in the core domain, which
+  keeps supervising.
+- An initialization sweep leaves both unchanged, so that no recorded trip is
+  lost. TRIP_FIRST keeps the boundary number counted before the sweep. A
+  frame of a pass that was started before the sweep and is sent during or
+  after it sets the record as any other frame does, with the number of its
+  own boundary. Accesses during the sweep get ERROR and have no effect
+  (section 4.1), so a clear written then is not performed.
+
+8.3 Ordering
+------------
+
+===========================================  ==========================================
+Case                                         Outcome
+===========================================  ==========================================
+a frame sets bit f in the cycle of a clear   bit f is 1 after the cycle: a set meeting
+of bit f                                     a clear of the same bit leaves it set
+a frame sets bit f in the cycle of a clear   the clear is performed, bit f is set
+of another bit
+a frame sets a bit in the cycle of a clear   TRIP_FIRST takes the frame's boundary,
+that leaves the record all zero              since the record was cleared first
+a frame sets a bit while another bit is set  TRIP_FIRST is unchanged
+a read in the cycle of a set                 returns the value before the set; the set
+                                             shows from the next read on
+a clear in the cycle of a sweep, or during   ERROR, no effect; the record keeps its
+one                                          bits
+a clear of a bit that is 0                   no effect, OKAY
+===========================================  ==========================================
+
+In each case "cycle" is the ``clk`` cycle in which the core performs the
+access. A write to TRIP_RECORD clears the bits named in it from that cycle
+on; a set in that cycle is applied after the clear.

@@ -21,7 +21,7 @@ FLOW_COMMON  = flow/setup.tcl $(PNR_TOOL_FILES)
 
 include tools/equiv.mk
 
-.PHONY: all synth synth-lanes8 floorplan pdn scan place cts route eco final views \
+.PHONY: all synth synth-lanes8 eco-tree eco-synth floorplan pdn scan place cts route eco final views \
         image picture loops early check ci clean FORCE
 
 all: final views
@@ -58,6 +58,39 @@ synth: $(SYNTH_NETLIST)
 # Synthesis at eight lanes, beside the main one; not laid out
 synth-lanes8:
 	$(MAKE) synth LANES=8 SYNTH_DIR=$(BUILD_DIR)/synth_lanes8
+
+# ----------------------------------------------------------------------------
+# Release 1.1: patched sources and their synthesis
+# ----------------------------------------------------------------------------
+
+# Release 1.1 is a functional ECO on the routed layout of release 1.0. The
+# patches in eco/ change a copy of the sources, never rtl/, model/ or tb/,
+# so that every target above still builds release 1.0.
+ECO_NAME      = 1p1
+ECO_BUILD    ?= build/$(DESIGN_NAME)_$(ECO_NAME)
+ECO_TREE      = $(ECO_BUILD)/tree
+ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES   = $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tests/*.sv tests/*.svh sim/*.sv) design.json
+ECO_DESIGN    = $(ECO_BUILD)/design.json
+ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+ECO_NETLIST   = $(ECO_BUILD)/synth/$(DESIGN_NAME)_synth.v
+
+$(eval $(call input_hash,$(ECO_BUILD)/tree.sha256,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design,))
+
+# The patched copy, and a design description whose paths lead into it
+$(ECO_DESIGN): $(ECO_BUILD)/tree.sha256
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r --parents $(ECO_SOURCES) $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design $(ECO_TREE) > $@
+
+eco-tree: $(ECO_DESIGN)
+
+# Synthesis of the patched copy, the netlist that the ECO is proved against
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_BUILD)/synth \
+	  RTL_FILES="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))"
 
 # ----------------------------------------------------------------------------
 # Layout stages

@@ -35,5 +35,9 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.na
 if empty:
     print("def2gds: cells without layout: " + " ".join(sorted(empty)[:20]))
 
-layout.write(gds_file)
+# No time stamps, so that the same DEF always gives the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print("def2gds: wrote " + gds_file)

@@ -766,10 +766,12 @@ The following were not run on run 15, are open, or rest on estimates:
   at all three corners.
 - The slow and fast parasitics are the nominal extraction with the
   capacitance scaled (section 2.2). Resistance is not varied by corner.
-- The kit's extra deck rules are left out of every sign-off run, a release
-  run included, by ``[decks] extra_rules = false`` in ``signoff/sarm.toml``,
-  and density is not checked. The chip's fill and its own deck run must
-  cover the block.
+- The kit's extra deck rules are left out of every whole sign-off run, a
+  release run included, by ``[decks] extra_rules = false`` in
+  ``signoff/sarm.toml``. They were run once on the layout of release 1.0,
+  which release 1.0.1 keeps, by ``signoff/sarm_extra.toml`` (run 19: 862
+  rules, no marker, 69 minutes). Density is not checked in any run. The
+  chip's fill and its own deck run must cover the block.
 - The SRAMs are black boxes in DRC and LVS, and the kit's layout is not
   checked inside.
 - Global-route overflow stays open in ``signoff/pending``. Before detailed

@@ -21,8 +21,10 @@ checkout of commit ``69d4be5`` (its final DEF is identical) and signed it
 off whole with ``make signoff``, which ended ``SIGNOFF PASS`` with 29
 checks passed. Run 15's own sign-off run covered the logic, timing, layout
 and deck checks alone. Release 1.0 is the design of commit ``bdef9f1``,
-signed off under the release bars by run 17, again to the same final DEF
-(design specification, section 11).
+signed off under the release bars by run 17, again to the same final DEF,
+and release 1.0.1 is commit ``1b97fe7``, signed off by run 20 to the same
+final DEF, whose views these notes describe (design specification,
+section 11).
 
 1.1 Outline
 -----------

@@ -1248,8 +1248,11 @@ settings give, so the outline stays as it is. After the freeze an RTL change nee
 from a report, a review or a failing test, and the run that follows it is
 recorded with that reason.
 
-11 Release 1.0
-==============
+11 Releases
+===========
+
+11.1 Release 1.0
+----------------
 
 Release 1.0 is the design of commit ``bdef9f1``. The locked limits were
 copied again before it, unchanged. Run 17, ``make signoff
@@ -1258,7 +1261,6 @@ stage to the GDS, ran the project's own checks, and ended ``SIGNOFF PASS``
 with 30 checks passed under the release bars, its figures equal to those
 recorded in ``runs/signoff.csv``. The hand-off views were built from that
 database and sign-off run by ``make handoff``, and their check passed.
-Later commits change only documents.
 
 One target of this specification that the sign-off command does not
 measure is not met in the release: global routing ends 1 track over its
@@ -1267,3 +1269,18 @@ stays in ``signoff/pending`` with its cause and the attempts made. The
 release's other limits are those given in section 9 and in the integration
 notes, section 10.
 
+11.2 Release 1.0.1
+------------------
+
+Release 1.0.1 is commit ``1b97fe7``. Its RTL and layout are those of
+release 1.0, with the same final DEF. The locked limits, copied again
+before it, add the outline of the RTL freeze (section 10) as the goal
+``die_area_um2`` of at most 7,985,600 µm². Run 20, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of that commit, ended
+``SIGNOFF PASS`` with 30 checks passed, that goal met exactly, and ``make
+handoff`` built and checked the views from the same database. The release
+also hands off constraints of each mode and corner that load with the
+netlist alone (integration notes, sections 2 and 6), writes the GDS without
+time stamps, and was checked once against the kit's extra DRC rules, which
+no whole sign-off run applies at this size (run 19: 862 rules, no marker).
+The open target of release 1.0 stays open.

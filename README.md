@@ -21,13 +21,22 @@ sequencer yellow, control port green, and unnamed logic grey.
 
 ## Status
 
-Release 1.0 is declared: the design of commit `bdef9f1`, signed off by run
-17 (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of that
-commit), which ended `SIGNOFF PASS` with 30 checks passed under the release
-bars, with the project's own checks passing and the hand-off views built
-and checked from the same database. Later commits change only documents.
-One target of the specification that the sign-off command does not measure
-is not met in the release, and is given below.
+Release 1.0.1 is declared: commit `1b97fe7`, signed off by run 20 (`make
+signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit), which
+ended `SIGNOFF PASS` with 30 checks passed under the release bars, the
+outline goal `die_area_um2` among them, with the project's own checks
+passing; `make handoff` then built the views from the same database and
+their check passed. It keeps the layout of release 1.0 (the same final DEF)
+and adds three things: the outline fixed at the RTL freeze as a locked goal
+(at most 7,985,600 µm², met exactly), hand-off constraints for each mode and
+corner that load with the netlist alone (integration notes, sections 2 and
+6), and one run of the kit's extra DRC rules on the release layout, which
+found no marker (run 19: 862 rules in 69 minutes). The GDS is now written
+without time stamps, so that a rebuild gives the same file.
+
+Release 1.0 was the design of commit `bdef9f1`, signed off by run 17. One
+target of the specification that the sign-off command does not measure is
+not met in either release, and is given below.
 
 The whole sign-off passes at four lanes. Run 16 (`make signoff` on a clean
 checkout of commit `69d4be5`) ends `SIGNOFF PASS` with 29 checks passed, and
@@ -55,8 +64,8 @@ bounding box of 3,220 × 2,480 µm (`die_area_um2` 7,985,600) less a notch of
 review or a failing test.
 
 Targets against measured results are given in the following table, each
-with the run and commit that measured it. Run 17, the release run, gave the
-same figures on the same layout. The runs are recorded in `runs/`.
+with the run and commit that measured it. Runs 17 and 20, the release runs,
+gave the same figures on the same layout. The runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -71,16 +80,18 @@ same figures on the same layout. The runs are recorded in `runs/`.
 | Cells | about 105,000 (plan) | 99,544 synthesized (131,566 at 8 lanes) | 14, `c50d29a` |
 | Utilization entering placement (L less SRAMs and halos) | 62% | 61.2% | 16, `69d4be5` |
 | Outline, L area | 1.3:1 box, notch a fifth, ≤ 7 mm² | 3,220 × 2,480 µm, 20.0% notch, 6.39 mm² | 16, `69d4be5` |
+| Outline goal (`die_area_um2`) | ≤ 7,985,600 µm² | 7,985,600 µm² (sign-off `goals`) | 20, `1b97fe7` |
 | Scan chains | 16 within 5% | 16 of 1,295 to 1,296 flops | 16, `69d4be5` |
 | Global-route overflow before detailed routing | none | 1 track on 1 edge (open) | 16, `69d4be5` |
 | Router violations | 0 | 0 | 16, `69d4be5` |
 | Static IR drop | ≤ 3% per rail | 0.032%, fed over every TopMetal1 pin (a lower bound) | 16, `69d4be5` |
-| DRC, LVS | clean, no waiver | 0 markers, clean (extra and density rules not run) | 16, `69d4be5` |
+| DRC, LVS | clean, no waiver | 0 markers, clean (density rules not run) | 16, `69d4be5` |
+| DRC with the kit's extra rules | clean | 0 markers, 862 rules | 19, `70d2704` |
 | Power, workload run | none set | 30.3 mW (typical corner) | 16, `69d4be5` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (run 17: 27 of 30, 17 of 20) | 16, `69d4be5` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.5% branches | 16, `69d4be5` |
 | Gate-level simulation | every run, four starts | 24 of 24 items pass | 16, `69d4be5` |
-| Hand-off views consistent | no mismatch | 359 signal pins, 23 files, no miss | 16, `69d4be5` |
+| Hand-off views consistent | no mismatch | 359 signal pins, 27 files, no miss, constraints loaded by the timer | 20, `1b97fe7` |
 
 The mutants that survive, and why no port shows them, are given in the
 design specification, section 9.3. Its sections 8 and 9 and the integration
@@ -89,7 +100,7 @@ the RTL check rests the lane accumulators on random cycles, the
 equivalence proof frees the registers because of the lockup latches, the
 bank's forwarding from the older write in flight is never used by the
 sequencer's programs, the placement's repair rebuilds the `scan_en` tree
-with its own buffers, and the kit's extra deck rules are not run.
+with its own buffers, and the density rules are not run.
 
 ## Test command
 
@@ -131,5 +142,5 @@ first (run 18, 38 minutes at eight threads).
 
 The project needs the `signoff` command (the sign-off of record), a synthesis
 tool, a placer and router, a simulator and an equivalence checker, Verilator,
-OpenROAD, Yosys and KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT`. Which
+OpenROAD, OpenSTA, Yosys and KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT`. Which
 tool runs each step, and their versions, are given in `tools/README.rst`.

@@ -54,6 +54,12 @@ sram_layer = layout.layer(100, 0)
 notch_layer = layout.layer(101, 0)
 die_layer = layout.layer(102, 0)
 pin_layer = layout.layer(103, 0)
+mark_layer = layout.layer(104, 0)
+
+# Instances to mark, such as an ECO's cells, one name a line
+marked = set()
+if "mark_file" in globals() and mark_file:
+    marked = {line.strip().replace("\\", "") for line in open(mark_file) if line.strip()}
 
 def box(x0, y0, x1, y1):
     return pya.DBox(x0, y0, x1, y1)
@@ -72,6 +78,10 @@ for match in re.finditer(r"\n\s*- (\S+) (\S+)(.*?);", components, re.S):
         top.shapes(sram_layer).insert(shape)
         continue
     name = name.replace("\\", "")
+    if name in marked:
+        # Marks are drawn 12 um wide, since a cell is a speck at this scale
+        centre_x, centre_y = x + width / 2, y + height / 2
+        top.shapes(mark_layer).insert(box(centre_x - 6, centre_y - 6, centre_x + 6, centre_y + 6))
     for unit, pattern, _ in units:
         if re.search(pattern, name):
             top.shapes(layers[unit]).insert(shape)
@@ -116,6 +126,7 @@ show(100, 0x8FD16A, 0, 0x3C6E2A)
 for number, (unit, _, color) in reversed(list(enumerate(units))):
     show(number, color, 0)
 show(103, 0x000000, 0)
+show(104, 0xFF00FF, 0, 0x000000)
 
 view.zoom_box(pya.DBox(die[0] - 40, die[1] - 40, die[2] + 40, die[3] + 40))
 view.save_image(png_file, 1400, int(1400 * (die[3] - die[1] + 80) / (die[2] - die[0] + 80)))

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 # The committed constraints count port budgets from the mean clock arrival
-# of the layout in hand, through a helper procedure that sign-off installs.
+# of the layout in hand, through procedures that sign-off installs.
 # The hand-off copy names, in its place, the register clock pin that
 # sign-off's timer chose as the reference of each clock at this corner, so
 # that it loads with the netlist alone.

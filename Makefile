@@ -92,6 +92,9 @@ eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_BUILD)/synth \
 	  RTL_FILES="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))"
 
+# The ECO stage on release 1.0's routed layout, its GDS and its checks
+include flow/eco_1p1.mk
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
@@ -121,6 +124,9 @@ $(FINAL_GDS): $(BUILD_DIR)/final/$(DB) flow/def2gds.py
 	  -rd gds_file=$@ > $(BUILD_DIR)/final/gds.log 2>&1
 
 final: $(FINAL_GDS)
+
+# Release 1.0's layout is the ECO's start, so it is built first.
+$(ECO_CONES_DIR)/inputs.sha256: $(ECO_START_DIR)/$(DB) $(ECO_START_SYNTH)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -224,15 +230,29 @@ TIMING_VIEWS  = $(addprefix $(HANDOFF_DIR)/,clock_report.txt signoff_report.json
                   $(foreach corner,slow fast,spef/$(DESIGN_NAME)_$(corner)_$(RC_$(corner)).spef) \
                   $(foreach mode,$(MODES),$(foreach corner,slow fast,timing/$(mode)_$(corner)/setup.rpt)))
 
-.PHONY: handoff clock-report
+.PHONY: handoff handoff-views handoff-$(ECO_NAME) clock-report
 
 # The views that need no sign-off run
 views: $(VIEWS)
 
 clock-report: $(HANDOFF_DIR)/clock_report.txt
 
-# Every view, then the check that holds them to each other
-handoff: $(VIEWS) $(TIMING_VIEWS)
+# The views of both releases, each held to itself by the view check
+handoff: handoff-views handoff-$(ECO_NAME)
+
+# Release 1.1's views come from the ECO's layout and its own sign-off run,
+# through the same rules; the ECO's final database is built already.
+ECO_SIGNOFF_DIR = build/signoff/$(DESIGN_NAME)-$(ECO_NAME)
+
+$(ECO_SIGNOFF_DIR)/report.json:
+	$(MAKE) signoff
+
+handoff-$(ECO_NAME): eco-$(ECO_NAME) $(ECO_SIGNOFF_DIR)/report.json
+	$(MAKE) --no-print-directory handoff-views BUILD_DIR=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	  -o $(ECO_BUILD)/final/$(DB)
+
+# Every view of one layout, then the check that holds them to each other
+handoff-views: $(VIEWS) $(TIMING_VIEWS)
 	scripts/check_views $(HANDOFF_DIR) flow/config.mk --def $(FINAL_DEF) --map $(KIT_LAYER_MAP) \
 	  --sram-gds $(KIT_SRAM_GDS) --name $(DESIGN_NAME) \
 	  --timer "$(TIMER_RUN)" --load-script flow/handoff_sdc_load.tcl \
@@ -260,6 +280,13 @@ picture: $(BUILD_DIR)/$(IMAGE_STAGE)/$(DB) flow/picture.py
 	  -rd def_file=$(BUILD_DIR)/$(IMAGE_STAGE)/$(DESIGN_NAME).def \
 	  -rd png_file=$(BUILD_DIR)/$(IMAGE_STAGE)/$(DESIGN_NAME)_floorplan.png \
 	  > $(BUILD_DIR)/$(IMAGE_STAGE)/picture.log 2>&1
+
+# Release 1.1's final layout with the ECO's cells marked in magenta
+picture-$(ECO_NAME): eco-$(ECO_NAME) flow/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_RUN) -r flow/picture.py \
+	  -rd def_file=$(ECO_BUILD)/final/$(DESIGN_NAME).def \
+	  -rd png_file=$(ECO_BUILD)/final/$(DESIGN_NAME)_eco.png \
+	  -rd mark_file=$(ECO_BUILD)/eco/reports/added.txt > $(ECO_BUILD)/final/picture.log 2>&1
 
 # Constraints and taps of the placed design, before routing
 early: $(BUILD_DIR)/place/$(DB)
@@ -304,8 +331,26 @@ scan-flush: $(BUILD_DIR)/final/$(DB)
 # --record or --release.
 SIGNOFF_ARGS ?=
 
-signoff: final views xcheck scan-flush equiv check loops
+signoff: final views xcheck scan-flush equiv check loops eco-checks
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(DESIGN_NAME)_$(ECO_NAME).toml $(SIGNOFF_ARGS)
+
+# The project's own checks of release 1.1: floorplan and scan targets, the
+# four-state reset run on the patched RTL, the loop report, the scan flush
+# and the equivalence proof, and the sign-off's list of the ECO's cells
+# against the layout just built
+ECO_FROZEN = signoff/$(DESIGN_NAME)_$(ECO_NAME)_frozen.toml
+
+eco-checks: eco-$(ECO_NAME)-check
+	python3 scripts/check_floorplan $(ECO_BUILD)/final/$(DESIGN_NAME)_final.def flow/config.mk --routed
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_DIR=build/checks/xcheck_$(ECO_NAME)
+	$(MAKE) --no-print-directory loops BUILD_DIR=$(ECO_BUILD) -o $(ECO_BUILD)/final/$(DB)
+	python3 scripts/eco_frozen $(ECO_BUILD)/eco/reports/added.txt $(ECO_BUILD)/eco/reports/removed.txt \
+	  | diff - $(ECO_FROZEN) > /dev/null || { echo "$(ECO_FROZEN) is not the list of this ECO: make eco-frozen"; exit 1; }
+
+# Writes the list again after a change to the ECO
+eco-frozen: eco-$(ECO_NAME)
+	python3 scripts/eco_frozen $(ECO_BUILD)/eco/reports/added.txt $(ECO_BUILD)/eco/reports/removed.txt > $(ECO_FROZEN)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -316,7 +361,7 @@ signoff: final views xcheck scan-flush equiv check loops
 # sign-off of the placed design, the floorplan and scan checks, the layout
 # checks of the routed design, and the proof that the final netlist equals
 # the RTL. A miss that signoff/pending lists leaves its run OPEN.
-CI_STEPS = function xcheck final equiv early check layout
+CI_STEPS = function xcheck final equiv early check layout eco eco-equiv
 
 ci:
 	@passed=0; failed=0; \
@@ -340,6 +385,10 @@ ci-equiv: equiv
 ci-early: early
 
 ci-check: check
+
+ci-eco: eco-$(ECO_NAME)
+
+ci-eco-equiv: eco-$(ECO_NAME)-check
 
 ci-layout: final
 	signoff run signoff/$(DESIGN_NAME).toml --only macros,grid,routing,slack \

@@ -27,30 +27,6 @@ proc extract_for_timing {} {
 
 extract_for_timing
 
-# Each scene against the ECO margins, and the electrical limits
-proc eco_misses {} {
-  set misses {}
-  foreach scene $::scenes {
-    set setup [worst_slack -max -scene $scene]
-    set hold  [worst_slack -min -scene $scene]
-    if {$setup < $::env(ECO_SETUP_MARGIN)} {
-      lappend misses [format "setup %-12s %8.3f ns" $scene $setup]
-    }
-    if {$hold < $::env(ECO_HOLD_MARGIN)} {
-      lappend misses [format "hold  %-12s %8.3f ns" $scene $hold]
-    }
-  }
-  foreach {kind count} [list \
-      slew        [sta::max_slew_violation_count] \
-      capacitance [sta::max_capacitance_violation_count] \
-      fanout      [sta::max_fanout_violation_count]] {
-    if {$count > 0} {
-      lappend misses "$kind $count violations"
-    }
-  }
-  return $misses
-}
-
 proc eco_summary {title} {
   set lines [list $title]
   foreach scene $::scenes {

@@ -782,32 +782,6 @@ puts "eco: [llength $new_sinks] clock sinks connected, $clock_buffers clock buff
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_root {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input ""
-    foreach pin {CLK A} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set input $iterm
-        break
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-}
-
 # The chain pins that a net reaches through buffers, delay cells and the
 # inverter pairs of repair: scan inputs of flops, lockup latch inputs and
 # the scan output gates
@@ -1037,27 +1011,6 @@ proc extract_for_timing {} {
   extract_parasitics {*}$::extract_args
   write_spef $::spef
   read_spef  $::spef
-}
-
-proc eco_misses {} {
-  set misses {}
-  foreach scene $::scenes {
-    if {[worst_slack -max -scene $scene] < $::env(ECO_SETUP_MARGIN)} {
-      lappend misses "setup $scene"
-    }
-    if {[worst_slack -min -scene $scene] < $::env(ECO_HOLD_MARGIN)} {
-      lappend misses "hold $scene"
-    }
-  }
-  foreach {kind count} [list \
-      slew        [sta::max_slew_violation_count] \
-      capacitance [sta::max_capacitance_violation_count] \
-      fanout      [sta::max_fanout_violation_count]] {
-    if {$count > 0} {
-      lappend misses "$kind $count"
-    }
-  }
-  return $misses
 }
 
 extract_for_timing

@@ -78,32 +78,6 @@ global_placement -density $::env(PLACE_DENSITY)
 # Clock domains
 # ----------------------------------------------------------------------------
 
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_root {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input ""
-    foreach pin {CLK A} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set input $iterm
-        break
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-}
-
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue

@@ -90,3 +90,57 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 }
+
+# ----------------------------------------------------------------------------
+# Clock roots and ECO margins
+# ----------------------------------------------------------------------------
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach pin {CLK A} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+# Each scene against the ECO margins, and the electrical limits
+proc eco_misses {} {
+  set misses {}
+  foreach scene $::scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold  [worst_slack -min -scene $scene]
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
+      lappend misses [format "setup %-12s %8.3f ns" $scene $setup]
+    }
+    if {$hold < $::env(ECO_HOLD_MARGIN)} {
+      lappend misses [format "hold  %-12s %8.3f ns" $scene $hold]
+    }
+  }
+  foreach {kind count} [list \
+      slew        [sta::max_slew_violation_count] \
+      capacitance [sta::max_capacitance_violation_count] \
+      fanout      [sta::max_fanout_violation_count]] {
+    if {$count > 0} {
+      lappend misses "$kind $count violations"
+    }
+  }
+  return $misses
+}

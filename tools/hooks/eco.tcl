@@ -7,4 +7,4 @@
 repair_routed_timing \
   -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin  $::env(ECO_HOLD_MARGIN) \
-  -extract_args $extract_args
+  -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]

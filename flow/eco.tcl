@@ -14,18 +14,8 @@ file mkdir $reports
 # Violations on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The timer reads the extraction back from a SPEF; without that it would
-# time the routed design with no wires.
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 set spef $build_dir/eco/$::env(DESIGN_NAME).spef
-
-proc extract_for_timing {} {
-  extract_parasitics {*}$::extract_args
-  write_spef $::spef
-  read_spef  $::spef
-}
-
-extract_for_timing
+extract_for_timing $spef
 
 proc eco_summary {title} {
   set lines [list $title]
@@ -52,7 +42,7 @@ if {[llength $misses] == 0} {
 } else {
   lappend summary "misses:" {*}[lmap miss $misses { string cat "  " $miss }]
   source $::env(ECO_HOOK_TCL)
-  extract_for_timing
+  extract_for_timing $spef
   lappend summary {*}[eco_summary "after"]
   set left [eco_misses]
   lappend summary "left after the ECO: [llength $left]" {*}[lmap miss $left { string cat "  " $miss }]

@@ -90,14 +90,6 @@ set scan_flops  {}
 set removals    {}
 set touched     {}
 
-proc master {name} {
-  set cell [$::db findMaster $name]
-  if {$cell eq "NULL"} {
-    error "eco: no cell $name"
-  }
-  return $cell
-}
-
 proc instance {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -1004,16 +996,8 @@ detailed_route \
 # Timing
 # ----------------------------------------------------------------------------
 
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 set spef $build_dir/eco/$::env(DESIGN_NAME).spef
-
-proc extract_for_timing {} {
-  extract_parasitics {*}$::extract_args
-  write_spef $::spef
-  read_spef  $::spef
-}
-
-extract_for_timing
+extract_for_timing $spef
 lappend summary "after routing" {*}[slack_table]
 set misses [eco_misses]
 
@@ -1032,7 +1016,7 @@ if {[llength $misses] > 0} {
   source $::env(ECO_HOOK_TCL)
   name_new_cells
   release_design
-  extract_for_timing
+  extract_for_timing $spef
   lappend summary "after repair of the ECO's nets" {*}[slack_table]
 
   set hold_floor [expr {$::env(ECO_HOLD_MARGIN) / 2.0}]
@@ -1044,7 +1028,7 @@ if {[llength $misses] > 0} {
     name_new_cells
     release_design
     set ::env(ECO_HOLD_MARGIN) $hold_margin
-    extract_for_timing
+    extract_for_timing $spef
     lappend summary [format "after repair of old nets to %.3f ns of hold" $hold_floor] {*}[slack_table]
   }
   set left [eco_misses]

@@ -8,14 +8,6 @@ load_stage pdn
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-proc master {name} {
-  set cell [$::db findMaster $name]
-  if {$cell eq "NULL"} {
-    error "scan: no cell $name"
-  }
-  return $cell
-}
-
 proc plain_name {object} {
   string map {\\ ""} [$object getName]
 }

@@ -92,8 +92,24 @@ proc report_stage {stage} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock roots and ECO margins
+# Procedures of the scan and ECO stages
 # ----------------------------------------------------------------------------
+
+proc master {name} {
+  set cell [[ord::get_db] findMaster $name]
+  if {$cell eq "NULL"} {
+    error "no cell $name in the libraries"
+  }
+  return $cell
+}
+
+# The timer reads the extraction back from a SPEF; without that it would
+# time the routed design with no wires.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef  $spef
+}
 
 # The clock port behind a clock pin, through clock gates and buffers
 proc clock_root {net} {

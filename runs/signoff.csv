@@ -14,3 +14,18 @@ sarm,setup_slack_ns,0.890221
 sarm,synth_cells,99534
 sarm,timed_endpoints,86863
 sarm,wire_length_um,7.96417e+06
+sarm-1p1,bench_trip_latency_cycles,2076
+sarm-1p1,bench_vop_cycles,2048
+sarm-1p1,cell_area_um2,2.3224e+06
+sarm-1p1,core_area_um2,7.73997e+06
+sarm-1p1,die_area_um2,7.9856e+06
+sarm-1p1,excepted_endpoints,184
+sarm-1p1,exceptions,10
+sarm-1p1,hold_slack_ns,0.081538
+sarm-1p1,max_delays_ns,8.771
+sarm-1p1,period_ns,8.771
+sarm-1p1,power_mw,30.6508
+sarm-1p1,setup_slack_ns,0.995914
+sarm-1p1,synth_cells,99661
+sarm-1p1,timed_endpoints,87294
+sarm-1p1,wire_length_um,8.05992e+06

@@ -13,7 +13,9 @@ further cases found later by reading the specification. Rows F1 to F3 hold
 the faults found when the floorplan of four lanes (design specification,
 section 8) was reviewed the same way, from the requirements and that
 section alone, while the first trial layouts of the outline ran and before
-the outline was frozen. Each row gives the
+the outline was frozen. Rows T1 to T4 hold the faults found while the trip
+record of release 1.1 was specified, verified and laid out as an ECO. Each
+row gives the
 failing case, its severity, the fix now in the design specification (SAR
 supervisor: design specification) and the interface specification (SAR
 supervisor: ports and registers), and the test or run that covers it.
@@ -234,3 +236,43 @@ written. The findings are listed in the following table.
        with a row for the reset synchronizers and error injection, and the
        placement area given both ways.
      - Floorplan check of run 15 (3.389 mm² placement area, 61.2%)
+   * - T1
+     - Release 1.1. The frame carries only n mod 65,536 of its boundary, so
+       TRIP_FIRST could not give the full number. Rebuilding it from the
+       current INTERVAL_COUNT fails where a pass started before a sweep
+       sends its frame after the sweep has cleared the count.
+     - medium
+     - The boundary number travels with all 32 bits from the history
+       sequencer through the pass sequencer to the margin unit (design
+       specification, section 12.1).
+     - ``test=trip_record`` (a frame of a pass started before a sweep,
+       arriving during it); the ECO's equivalence proof, run 21
+   * - T2
+     - Release 1.1. TRIP_FIRST bits [31:16] are seen only as zero by the
+       bench, because a boundary number of 65,536 takes over three million
+       cycles. A fault that holds them at zero passes.
+     - medium
+     - None in the bench. The widened registers are the old ones with more
+       bits, and the netlist is proved equal to the RTL.
+     - Not covered by simulation; listed in the design specification,
+       section 12.4
+   * - T3
+     - Release 1.1. The bench finds the cycle in which the core performs an
+       access from the ports alone. A design that applied every frame's set
+       before every access would look like a correct one with a handshake
+       one cycle slower.
+     - low
+     - The bench keeps only the latency that every timed read agrees with,
+       fails unless exactly one is left, and counts each same-cycle case.
+     - ``test=trip_record`` cover counts; the uniform shift stays
+       uncovered
+   * - T4
+     - Release 1.1, first ECO layout. New cells first placed at the mean of
+       their connections could fall inside an SRAM, and were legalized up
+       to 357 µm away after their clock leaves were chosen: clock pin slew
+       225.6 ps against 150 ps at the typical corner.
+     - medium
+     - The stage legalizes new cells before it chooses clock leaves and
+       scan places, puts leaf buffers at their registers, and stops on a
+       clock net over 135 ps at the typical corner.
+     - Run 21, 100.0 ps, ``clocks`` passes

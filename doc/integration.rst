@@ -57,10 +57,13 @@ whole block.
 2 Hand-off views
 ================
 
-``make handoff SIGNOFF_DIR=DIR`` writes the views to
-``build/sarm/handoff/`` from the final DEF and GDS and from the sign-off run
-in ``DIR``. The default is ``build/signoff/sarm``, and a clean checkout
-runs the whole sign-off first because its report is missing. The target
+``make handoff`` writes the views of release 1.0.1 to
+``build/sarm/handoff/`` and those of release 1.1 to
+``build/sarm_1p1/handoff/`` (section 11). Each set comes from its final DEF
+and GDS and from its own sign-off run, by default ``build/signoff/sarm``
+and ``build/signoff/sarm-1p1``; ``make handoff-views SIGNOFF_DIR=DIR``
+builds release 1.0.1's from another run. A clean checkout runs the whole
+sign-off first because its reports are missing. The target
 first checks that the sign-off run judged exactly this DEF, this GDS and
 both constraint files, and it ends with the view check of section 2.3.
 ``make views`` writes the layout, the abstract and the netlists alone,
@@ -795,3 +798,60 @@ The following were not run on run 15, are open, or rest on estimates:
 - The sweep length (section 7.1) is counted from the RTL, and the
   coefficient load time (section 9) from the wait states that the interface
   specification gives. Neither is measured.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the trip record of the interface specification, section 8,
+as an ECO on the routed layout of release 1.0 (design specification,
+section 12). Its ports, pin shapes and their order, outline, supply pins
+and grid are those of release 1.0, which sign-off's ``[frozen]`` check holds
+in run 21, so the chip's floorplan and grid need no change. Its views are
+built by ``make handoff`` into ``build/sarm_1p1/handoff/``, beside those of
+release 1.0, from the ECO's layout and its own sign-off run, with the same
+names, corners and modes as section 2 gives, and the view check of section
+2.3 passes on each set.
+
+11.1 Software
+-------------
+
+Software that polls the supervisor reads TRIP_RECORD at each poll. A
+non-zero record says which forms tripped since the last clear, and
+TRIP_FIRST gives the boundary of the first of them. Software then writes the
+value that it read back to TRIP_RECORD, which clears those bits and keeps
+any bit that a frame set in the meantime. A core reset clears both
+registers, and a fabric reset or an initialization sweep leaves them as
+they are. The bring-up sequence of section 9 is unchanged.
+
+11.2 Timing and layout
+----------------------
+
+The figures of release 1.1 that differ from release 1.0 are given in the
+following table, from run 21. The port budgets are the same, and every
+port group still meets its budget. The reference pins that sign-off chose
+for them differ, so release 1.1's constraints files name their own.
+
+=======================================  ===============  ===============
+Figure                                   Release 1.0.1    Release 1.1
+=======================================  ===============  ===============
+Setup slack, slow corner                 +0.890 ns        +0.996 ns
+Hold slack, fast corner                  +0.0815 ns       +0.0815 ns
+Clock insertion of ``clk``, slow corner  2.632 ns         2.637 ns
+Port skew of ``clk``, slow corner        0.230 ns         0.226 ns
+Clock skew, all registers                0.573 ns         0.771 ns
+Clock pin slew, typical corner           68.6 ps          100.0 ps
+Power, workload run, typical corner      30.30 mW         30.65 mW
+Static IR drop, VDD                      0.032%           0.032%
+=======================================  ===============  ===============
+
+The 99 new registers join the clock tree of ``clk`` at leaves beside them,
+22 of them through leaf buffers that the ECO adds, fed by 19 buffers from
+the level above. They are clocked from 2.578 to 3.081 ns at the slow
+corner, against a mean of 2.577 ns over all registers of ``clk``. None of
+them is a port register, so the port skew of section 5.1 is unchanged.
+
+The trip record and the widened boundary number add 99 registers and about
+1,100 cells, mostly in the control port and the margin unit (run 21's
+record), and release 1.1's netlist, SPEF and timing models replace release
+1.0's as a set. Release 1.0.1 stays buildable and signed off from the same
+checkout, so the chip can take either.

@@ -1284,3 +1284,199 @@ netlist alone (integration notes, sections 2 and 6), writes the GDS without
 time stamps, and was checked once against the kit's extra DRC rules, which
 no whole sign-off run applies at this size (run 19: 862 rules, no marker).
 The open target of release 1.0 stays open.
+
+11.3 Release 1.1
+----------------
+
+Release 1.1 is commit ``c0754a0``: release 1.0's RTL, scripts and layout
+with the trip record of section 12 taken in as an ECO on the routed layout.
+Run 21, ``make signoff`` on a clean checkout of that commit, signed off
+release 1.0.1 (29 checks) and release 1.1 (30 checks, ``frozen`` among
+them) in the same run, both ``SIGNOFF PASS``, and ``make handoff`` built
+and checked the views of both. Later commits move procedures that the
+flow's scripts share and change documents; they rebuild both final DEFs to
+the same sums.
+
+12 Release 1.1: trip record
+===========================
+
+12.1 Function
+-------------
+
+Release 1.1 adds the trip record of the interface specification, section
+8: TRIP_RECORD at 0x0034 holds a bit for each form that has tripped in any
+frame since software last cleared it, and TRIP_FIRST at 0x0038 holds the
+number of the boundary whose frame set the record from zero. Software reads
+the supervisor only now and then, so a trip of one interval could otherwise
+come and go between two reads.
+
+The frame carried only n mod 65,536 of its boundary. In release 1.1 the
+boundary number travels with all 32 bits: the history sequencer's capture
+register, the pass sequencer's two register sets and the margin unit's frame
+register are widened from 16 to 32 bits, on their own gated clocks and load
+enables as before, and the frame's word 0 keeps the low 16 bits. The margin
+unit passes the cycle of word 0, its three trip bits and the frame's number
+to the registers, where the record is set. A clear written by software is
+applied before the set of the same cycle, so a set is never lost, and
+TRIP_FIRST is loaded when a set finds the record, after that clear, all
+zero. TRIP_FIRST reads zero while the record is zero. The fabric side maps
+both addresses, and a write to TRIP_FIRST gets ERROR there, like any write
+to a read-only register.
+
+12.2 Change as an ECO
+---------------------
+
+Release 1.0's RTL, scripts and database stay as they are, so ``make`` still
+builds and ``make signoff`` still signs off release 1.0. The change is two
+patches in ``eco/``, one for the RTL and one for the reference model, the
+testbench and the list of bench runs. ``make eco-tree`` copies the sources
+and applies them, and ``make eco-synth`` synthesizes the copy with the
+script and settings of release 1.0. That netlist is the reference of the
+ECO's equivalence proof.
+
+``make eco-1p1`` takes the patch into release 1.0's routed database in the
+following steps.
+
+1. The endpoints of the two synthesis netlists are compared by structure,
+   and those whose structure differs by random simulation and then by an
+   equivalence check of each cone. Endpoints that differ, and the new
+   registers, make the change.
+2. Their fan-in cones are copied from the patched netlist into the
+   database, with each cone input joined to the existing net of the
+   register, port or gate that drives it. Logic that already exists in the
+   routed design, found by structure or by simulation and proof, is reused
+   instead of copied. Gates left without a load are removed, in rounds
+   until none is left.
+3. Fill is removed, and the new cells alone are placed and legalized, with
+   every other cell locked in place.
+4. Each new register joins a leaf of its own clock's tree, next to the
+   registers of that clock, and is stitched into the scan chain of its
+   nearest flop, which keeps the sixteen chains within 5% of each other.
+5. The new logic is repaired, and the changed nets are routed again by
+   incremental global routing and detailed routing. Fill goes back into the
+   gaps, and the final database, netlist, parasitics and GDS are written
+   as for release 1.0.
+
+Every cell the ECO adds is named ``eco_…``, apart from the new registers,
+which keep their RTL names. The stage writes the added and removed
+instances, the moved and resized ones, the wire on each layer before and
+after, the worst paths before and after and the clock arrival of each new
+register to ``build/sarm_1p1/eco/reports/``.
+
+12.3 Sign-off
+-------------
+
+``signoff/sarm_1p1.toml`` signs off release 1.1 with the same locked limits
+and block settings as release 1.0. Its design description leads into the
+patched sources, and its ``[frozen]`` table holds the ECO to release 1.0's
+routed layout: ports, pin shapes and their order, the outline, the
+placement of every cell and the clock tree must be unchanged, except the
+cells that the ECO adds and removes, which ``signoff/sarm_1p1_frozen.toml``
+lists. ``scripts/eco_frozen`` writes that list from the stage's reports,
+and ``make signoff`` fails when it is not the list of the layout just
+built. The ECO's own targets stand as goals, set from the stage's edit
+report before the sign-off run. ``make signoff`` runs both configurations,
+release 1.0's first.
+
+12.4 Verification
+-----------------
+
+The bench patch adds the trip record to the reference model, where an
+access in a cycle is applied before the frame's set in the same cycle, and
+replays every read of the two registers against it in every run. Each run
+logs every frame's trip bits and boundary number and ends by reading both
+registers. The sign-off command allows twelve runs, so the run
+``test=trip_record +seed=5`` takes the slot of ``test=protocol``: it runs
+the protocol sequence first, with 0x0034 and 0x0038 now mapped and 0x003C
+still unmapped, and then the trip record's cases, as given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case (interface specification, section 8)
+     - How the run covers it
+   * - A trip of one frame held until cleared
+     - One frame trips, three frames without a trip follow, then a read.
+   * - Each bit cleared alone, writes of 0 and of reserved bits
+     - All three set, then cleared one at a time with reads between, and
+       writes of 0, 0xFFFF_FFF8 and of a bit already 0.
+   * - A set meeting a clear of the same bit, and of another bit
+     - Timed trials in the cycle of word 0, one cycle before and one after,
+       leaving the record with other bits and at zero.
+   * - A set in the cycle of a clear that empties the record
+     - TRIP_FIRST takes the new boundary.
+   * - TRIP_FIRST unchanged by later frames, and zero while the record is
+       zero
+     - Frames that set more bits after the first trip; reads after power-up,
+       clears and a core reset.
+   * - A read in the cycle of a set
+     - Timed trials at that cycle and the next.
+   * - A clear during a sweep
+     - A clear right behind the reinit write, then clears between polls
+       until the core answers; ERROR, and the record keeps its bits.
+   * - A frame of a pass started before a sweep
+     - It arrives during the sweep and sets the record with its own
+       boundary number.
+   * - Core reset and fabric reset
+     - Both registers read in the first cycle in which the core answers
+       after a core reset and its sweep, and in the first cycle after a
+       fabric reset ends.
+   * - A write to TRIP_FIRST
+     - ERROR, no effect.
+
+The bench sees the block at its ports alone, as sign-off requires, so it
+finds the cycle in which the core performs an access from the ports: it
+tries every latency of the handshake from 0 to 15 ``clk`` cycles and keeps
+those that every timed read agrees with. Exactly one is left (3 cycles),
+and the run fails if none or more than one is. With it the bench places a
+frame's word 0 in the cycle of an access, and counts each same-cycle case;
+each count must be above zero. Each case came twice in run 21.
+
+Two weaknesses stay. TRIP_FIRST's bits [31:16] are seen only as zero,
+because a boundary number of 65,536 takes over three million cycles, far
+beyond the bench's time budget; a fault that holds those bits at zero
+passes the bench, and only the equivalence proof of the netlist to the RTL
+and the review of the widened registers cover them. And a design that
+applied every frame's set before every access, reads and writes alike,
+would look at the ports like a correct one whose handshake is one cycle
+slower, which the bench cannot tell apart.
+
+Four changed copies of the register file were seen to fail the run: a clear
+that wins over a set, TRIP_FIRST decided from the record before the clear,
+and a read that sees the set of its own cycle each ended ``BENCH FAIL``.
+TRIP_FIRST of 16 bits passed, as the first weakness above says.
+
+12.5 Results
+------------
+
+Run 21 signed off both releases in one ``make signoff`` from a clean
+checkout of commit ``c0754a0``: release 1.0.1 with 29 checks passed and
+release 1.1 with 30, ``frozen`` among them, each ``SIGNOFF PASS``. The
+figures of release 1.1 that differ from release 1.0.1 are given in the
+following table. The run's record holds the rest (``runs/``).
+
+=======================================  ===============  ===============
+Figure                                   Release 1.0.1    Release 1.1
+=======================================  ===============  ===============
+Cells synthesized                        99,534           99,661
+Registers synthesized                    20,735           20,834
+Setup slack, slow corner                 +0.890 ns        +0.996 ns
+Hold slack, fast corner                  +0.0815 ns       +0.0815 ns
+Clock skew, all registers                0.573 ns         0.771 ns
+Clock pin slew, typical corner           68.6 ps          100.0 ps
+Wire length                              7.964 m          8.060 m
+Power, workload run                      30.30 mW         30.65 mW
+Cells added, removed (``frozen``)        --               1,103, 468
+Cells resized, moved                     --               0, 0
+Nets rerouted                            --               2,860
+Scan chains                              1,295 to 1,296   1,295 to 1,325
+Control-logic mutants                    18 of 20         17 of 20
+=======================================  ===============  ===============
+
+The layout of the ECO is recorded with its reports and picture in
+``runs/``. The weaknesses of section 12.4 stay, and those of the ECO are
+that new cells were legalized up to 303.6 µm from their first places in
+the full middle band, so that 41 clock buffers serve the 99 new registers,
+and that those registers are clocked up to 0.50 ns after the mean.

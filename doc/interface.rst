@@ -399,7 +399,8 @@ to TRIP_RECORD gets OKAY.
 TRIP_FIRST (0x0038, read only) holds the number n of the boundary whose
 frame set a bit of TRIP_RECORD while all three bits were 0: the value of
 INTERVAL_COUNT during interval n, all 32 bits, so that its bits [15:0] equal
-bits [31:16] of that frame's word 0. It holds that number until TRIP_RECORD
+bits [31:16] of that frame's word 0. INTERVAL_COUNT, and with it the
+number, wraps from 2^32 − 1 to 0. TRIP_FIRST holds the number until TRIP_RECORD
 is all zero again, and reads as zero while TRIP_RECORD is zero. A write to
 TRIP_FIRST gets ERROR, like any write to a read-only register.
 

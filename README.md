@@ -146,7 +146,10 @@ final netlist equals the RTL, the early sign-off of the placed design, the
 project's floorplan and scan check, the sign-off layout checks of the
 routed design (macros, grid, routing, slack), and release 1.1's ECO stage
 with the scan flush and the proof that its final netlist equals the
-patched RTL. It ends on a line that counts the steps passed and failed.
+patched RTL. It ends on a line that counts the steps passed and failed: on
+a clean checkout of commit `3ffc69b` it ended `ci: 9 passed, 0 failed` in
+32 minutes at eight threads, and rebuilt both releases' final DEFs to the
+sums of run 21.
 
 `make signoff` builds the GDS of both releases, runs the project's own
 checks of each (floorplan and scan targets, four-state reset, scan flush

@@ -14,9 +14,10 @@ the faults found when the floorplan of four lanes (design specification,
 section 8) was reviewed the same way, from the requirements and that
 section alone, while the first trial layouts of the outline ran and before
 the outline was frozen. Rows T1 to T4 hold the faults found while the trip
-record of release 1.1 was specified, verified and laid out as an ECO. Each
-row gives the
-failing case, its severity, the fix now in the design specification (SAR
+record of release 1.1 was specified, verified and laid out as an ECO. Rows
+U1 and U2 hold the faults found in release 1.1's sign-off goals and while
+the spare cells of release 1.2 were planned and laid out. Each row gives
+the failing case, its severity, the fix now in the design specification (SAR
 supervisor: design specification) and the interface specification (SAR
 supervisor: ports and registers), and the test or run that covers it.
 
@@ -276,3 +277,27 @@ written. The findings are listed in the following table.
        scan places, puts leaf buffers at their registers, and stops on a
        clock net over 135 ps at the typical corner.
      - Run 21, 100.0 ps, ``clocks`` passes
+   * - U1
+     - Release 1.2. Every placed cell must lie within 150 µm of a spare
+       register. 350 cells in a dense patch at the south edge of the middle
+       band beside bank 0 (x 335 to 535 µm, y 769 to 856 µm) stay beyond
+       it, the farthest at 182.8 µm, because no free run of the rows that
+       holds the 16.8 µm register lies nearer to it (with a register on
+       every such site, 182.8 µm and 292 cells beyond) and no cell of
+       release 1.1 may move.
+     - medium
+     - None within an ECO. A cluster is added wherever one fits with a
+       register in reach (25 clusters), and the rest is listed as open
+       (design specification, section 13.4).
+     - The spare check, which reports the reach open while
+       ``signoff/pending`` lists ``spare_reach`` and fails otherwise
+   * - U2
+     - Release 1.1. The ECO's goals were set 10% above the stage's own
+       report of the same layout (at most 1,215 cells added against 1,103),
+       so they recorded the result rather than bounding it.
+     - low
+     - Release 1.2's goals are the counts of its plan, stated in the design
+       specification, section 13.7, before its first sign-off run: exactly
+       4,440 cells added, none removed, resized or moved, and at most 1,958
+       nets rerouted.
+     - Run 22, the goals of ``signoff/sarm_1p2.toml``

@@ -1251,6 +1251,30 @@ recorded with that reason.
 11 Releases
 ===========
 
+Runs 1 to 13 were built at eight lanes. Commit ``c50d29a`` made four lanes
+the default, the number that the first synthesis put nearest the planned
+size (section 1.1), and the RTL of four lanes is frozen there (section 10).
+Run 14 synthesized it, and run 15 laid it out on a new outline, fixed with
+the freeze from the cell area entering placement.
+
+The first whole sign-off at four lanes was run 16, ``make signoff`` on a
+clean checkout of commit ``69d4be5``. It rebuilt run 15's layout to the
+same final DEF and ended ``SIGNOFF PASS`` with 29 checks passed, and the
+project's own checks (floorplan and scan targets, four-state reset, scan
+flush, equivalence proof and loop report) passed on the same database.
+The hand-off views were built from it by ``make handoff``, and their check
+passed.
+
+One target of this specification that the sign-off command does not
+measure has been missed since run 15 and stays missed in every release.
+Global routing ends 1 track over its reserve on one gcell edge before
+detailed routing, on Metal5 over bank 1's SRAM, where the supply via
+stacks leave three tracks. A wider bank channel, a split of the sample
+pins between the notch's faces and a blockage at the notch's inner corner
+took it from 5 tracks to 1, and five changes to global routing alone did
+not remove it (run 15). It stands in ``signoff/pending`` with its figure
+and cause, and the detailed route is clean.
+
 11.1 Release 1.0
 ----------------
 
@@ -1264,7 +1288,7 @@ database and sign-off run by ``make handoff``, and their check passed.
 
 One target of this specification that the sign-off command does not
 measure is not met in the release: global routing ends 1 track over its
-reserve on one edge before detailed routing (section 8.2, run 15). It
+reserve on one edge before detailed routing (run 15, as above). It
 stays in ``signoff/pending`` with its cause and the attempts made. The
 release's other limits are those given in section 9 and in the integration
 notes, section 10.
@@ -1282,8 +1306,8 @@ handoff`` built and checked the views from the same database. The release
 also hands off constraints of each mode and corner that load with the
 netlist alone (integration notes, sections 2 and 6), writes the GDS without
 time stamps, and was checked once against the kit's extra DRC rules, which
-no whole sign-off run applies at this size (run 19: 862 rules, no marker).
-The open target of release 1.0 stays open.
+no whole sign-off run applies at this size (run 19: 862 rules, no marker,
+69 minutes). The open target of release 1.0 stays open.
 
 11.3 Release 1.1
 ----------------
@@ -1296,6 +1320,18 @@ them) in the same run, both ``SIGNOFF PASS``, and ``make handoff`` built
 and checked the views of both. Later commits move procedures that the
 flow's scripts share and change documents; they rebuild both final DEFs to
 the same sums.
+
+11.4 Release 1.2
+----------------
+
+Release 1.2 is commit ``<commit>``: release 1.1's RTL, scripts and layout
+with the spare cells of section 13 added as an ECO on release 1.1's routed
+layout. It changes no function. Run 22, ``make signoff`` on a clean
+checkout of that commit, ran the whole sign-off of releases 1.0.1, 1.1 and
+1.2 one after another and ended ``<verdict>``, and ``make handoff`` built
+and checked the views of all three. The open target of release 1.0 stays
+open, and release 1.2 adds one of its own, the reach of its spare registers
+(section 13.4).
 
 12 Release 1.1: trip record
 ===========================
@@ -1375,8 +1411,8 @@ cells that the ECO adds and removes, which ``signoff/sarm_1p1_frozen.toml``
 lists. ``scripts/eco_frozen`` writes that list from the stage's reports,
 and ``make signoff`` fails when it is not the list of the layout just
 built. The ECO's own targets stand as goals, set from the stage's edit
-report before the sign-off run. ``make signoff`` runs both configurations,
-release 1.0's first.
+report before the sign-off run. ``make signoff`` runs the configuration
+of every release, release 1.0's first.
 
 12.4 Verification
 -----------------
@@ -1480,3 +1516,394 @@ The layout of the ECO is recorded with its reports and picture in
 that new cells were legalized up to 303.6 µm from their first places in
 the full middle band, so that 41 clock buffers serve the 99 new registers,
 and that those registers are clocked up to 0.50 ns after the mean.
+
+13 Release 1.2: spare cells
+===========================
+
+Release 1.2 adds spare cells to the routed layout of release 1.1, so that a
+later fix of the logic can be made in the metal and via layers alone. The
+spares stand in 185 clusters of 17 spare cells and 7 tie cells each, on
+rows that fill cells held in release 1.1. No cell of release 1.1 is moved,
+resized or removed, and the function, the scan chains and the clock tree
+are those of release 1.1. The main figures are given in the following
+table, from the report of the spare stage (section 13.5).
+
+==========================================  ===================================
+Item                                        Value
+==========================================  ===================================
+Clusters                                    185, of which 160 on the sites of
+                                            section 13.3 and 25 added for reach
+Spare cells                                 3,145 (17 a cluster), of which 370
+                                            registers
+Tie cells                                   1,295 (7 a cluster)
+Spares over release 1.1's standard cells    2.49% of 126,390 (at least 1%)
+Area of spares and ties                     61,427 µm², 5.94% of the
+                                            1,034,763 µm² that fill held in
+                                            release 1.1
+Farthest placed cell from a spare register  182.8 µm against 150 µm (open,
+                                            section 13.4)
+==========================================  ===================================
+
+The standard cells are counted without fill and SRAMs.
+
+13.1 Mix
+--------
+
+The mix is derived from the cells that release 1.1's ECO added
+(section 12), which are the design's own record of what one change of its
+logic takes. Of those 1,103 cells, 39 tie cells, 41 clock buffers and 12
+delay cells serve the layout rather than the logic. The other 1,011 fall
+into the classes of the following table, beside the cells of one cluster.
+Cells are named without the kit's prefix ``sg13g2_``.
+
+==========================  =========  =====  ============================  =====
+Class                       ECO of     Share  Cluster                       Share
+                            1.1
+==========================  =========  =====  ============================  =====
+AOI and OAI                 312        31%    a21oi_1, o21ai_1, a22oi_1 ×2  24%
+NAND                        181        18%    nand2_1 ×3                    18%
+Inverters and data buffers  291        29%    inv_1, inv_4, buf_1, buf_4    24%
+Registers                   99         10%    sdfrbpq_1 ×2                  12%
+NOR                         58         6%     nor2_1                        6%
+AND, OR and AND-OR          70         7%     none                          0%
+MUX2, XOR and XNOR          0          0%     mux2_1, xor2_1, xnor2_1       18%
+Total                       1,011             17
+==========================  =========  =====  ============================  =====
+
+The AOI and OAI gates are the largest class, and a22oi_1 alone makes 188 of
+the ECO's cells, so a cluster holds two of them and one each of the
+three-input a21oi_1 and o21ai_1. Wider NAND and NOR gates, and the AND, OR
+and AND-OR cells, are built from two-input gates and inverters, so the
+cluster holds two-input gates only. Inverters and buffers come in drives 1
+and 4, so that a fix can drive a long wire or a wide fan-out as well as a
+single gate. The ECO used buffers of all three drives.
+
+The ECO used no MUX2, XOR or XNOR, because synthesis built its selects as
+a22oi_1. A select or a compare is still the most common small fix, and in
+a metal-only change one MUX2 or XOR cell saves the two or three spares, and
+the wiring between them, that the same function takes in NAND and AOI
+gates.
+
+The two spare registers are sg13g2_sdfrbpq_1, the scan flop with reset that
+every register of the design uses, so that a register taken from the
+spares can join a scan chain by metal alone (section 13.6). Delay cells and
+clock buffers are left out, because a hold fix can chain spare buffers and
+a spare register is clocked from a leaf of the existing tree.
+
+The spare cells of a cluster take 74.4 µm of row and its ties 13.44 µm,
+332.0 µm² in all.
+
+13.2 Ties and state
+-------------------
+
+Every input of a spare is tied through a tie cell of its own cluster, never
+straight to a rail, so that the tie is a signal net that a later change can
+cut at a via beside the pin. Each tie cell drives at most 8 inputs, the
+kit's fan-out limit (section 8.5). The pins of the spares and their ties
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pins
+     - Tie
+     - State
+   * - Every input of a logic spare
+     - sg13g2_tielo
+     - low
+   * - ``D``, ``SCD`` and ``SCE`` of a spare register
+     - sg13g2_tielo
+     - low
+   * - ``CLK`` of a spare register
+     - sg13g2_tielo
+     - low, so the register is never clocked and the clock tree stays as
+       it is
+   * - ``RESET_B`` of a spare register
+     - sg13g2_tiehi
+     - high, reset inactive
+   * - Every output (``Y``, ``X``, ``Q``)
+     - none
+     - unconnected
+
+A cluster therefore has 41 inputs tied low, on six tielo cells, and its two
+``RESET_B`` pins tied high, on one tiehi. A spare register is never reset
+or clocked, so it holds an unknown value, which nothing reads while its
+output is unconnected.
+
+Sign-off times the block with the spare registers' clock pins tied off. A
+partial sign-off run of this layout passed the check of unconstrained
+endpoints (``constrained``, 19 of 19 items), and the whole sign-off of run
+22 is to confirm it.
+
+Every name carries the cluster, as given in the following table. The index
+of a spare cell is its place in the cluster's list (0 to 16, in the order
+of the mix), and that of a tie counts from 0.
+
+============  ======================================  ======================
+Object        Name                                    Example
+============  ======================================  ======================
+Spare cell    ``spare_<cluster>_<cell>_<index>``      ``spare_0_nand2_1_3``
+Tie cell      ``spare_<cluster>_tielo_<index>``,      ``spare_0_tielo_5``
+              ``spare_<cluster>_tiehi_0``
+Tie net       ``spare_<cluster>_lo<index>``,          ``spare_0_lo2``
+              ``spare_<cluster>_hi0``
+Fill          ``spare_fill_*``, placed after routing
+============  ======================================  ======================
+
+Every spare cell, tie cell and tie net carries the ``dont_touch`` mark in
+the database, so that no later repair step sizes, buffers or removes it.
+The final netlist keeps every spare and tie cell, and so do the hand-off
+netlists (integration notes, section 12).
+
+The spare registers are not functional registers. The 16 scan chains are
+release 1.1's (1,295 to 1,325 flops), and the floorplan and scan check
+counts the 370 spare registers apart from them, with the reason that a
+spare joins a chain only through a later metal change.
+
+13.3 Sites and clusters
+-----------------------
+
+The clusters stand on the sites of two checkerboards. A checkerboard of
+pitch p has a site at every point (x0 + i·p, y0 + j·p) with i + j even, so
+every point of the plane lies within p (Manhattan) of a site. The board of
+130 µm covers the core. The other 20 µm of the reach of 150 µm are left for
+the spread of a cluster around its site. A second board of 92 µm
+(130/√2, twice the sites in an area) covers the middle 90% of the cells of
+the control port and of the margin unit, where the one functional change so
+far landed. Each of its boxes runs from the 5th to the 95th percentile of
+the unit's cell places, in x and in y. The boards are given in the
+following table, with the boxes of the stage log.
+
+======================  ==========  =============================================
+Board                   Pitch (µm)  Sites from (µm) to (µm)
+======================  ==========  =============================================
+Core                    130         (85.16, 87.68), half a pitch inside the
+                                    core's corner, to the core's far edges
+``u_control``           92          (26.40, 827.82) to (664.32, 1,145.34)
+``u_compute.u_margin``  92          (94.08, 650.16) to (595.68, 1,512.00)
+======================  ==========  =============================================
+
+A site that falls in an SRAM, in an SRAM's halo or off the rows moves to
+the nearest placed cell within half the pitch, or is dropped. 160 sites
+remain.
+
+Each cluster is packed into the free runs of the rows, which are runs of
+abutting fill cells, in a window around its site. The window starts 80 µm
+wide and 9 rows high. The cells go in widest first, each into the run
+nearest the site that still has room, and the window grows by half in each
+direction until every cell fits, up to a half-width of 400 µm. Only the
+fill under the new cells is removed (6,052 fill cells). The legalizer then
+runs with every other cell locked, and must move none of the new cells. It
+moved none. Where fill was short the window grew, and the farthest cell of
+a cluster stands 282.4 µm from its site.
+
+Every placed cell that is then still beyond 150 µm of every spare register,
+taken in row order, gets a cluster of its own where one fits with a
+register within 150 µm of it, in a square window that grows from a
+half-width of 40 µm up to 150 µm. That added 25 clusters, 185 in all.
+
+The count is set by the sites and the reach, not by the lower bound. 1% of
+release 1.1's 126,390 standard cells is 1,264 spare cells, or 75 clusters.
+The 185 clusters give 3,145 spare cells (2.49%). Spares and ties take
+61,427 µm², 5.94% of the 1,034,763 µm² that fill held in release 1.1.
+
+13.4 Reach
+----------
+
+Every placed standard cell must lie within 150 µm (Manhattan, centre to
+centre) of a spare register. After the reach clusters, 350 cells of release
+1.1 still lie beyond it, the farthest 182.8 µm from a spare register. This
+target is missed.
+
+The cells beyond the reach form one patch of about 200 × 90 µm (x from 335
+to 535 µm, y from 769 to 856 µm), where the west south channel opens into
+the middle band beside bank 0, inside the margin unit's box of section
+13.3. Cells cover about three quarters of the patch, and about 150 of the
+cells there are release 1.1's ECO cells. The register is 16.8 µm wide and
+needs a free run of that length in one row. With a register on every free
+site of release 1.1's final DEF that can hold one, the farthest placed cell
+would still lie 182.8 µm from a register and 292 cells beyond 150 µm, as
+the spare check computes from that DEF. No cell of release 1.1 may move or
+change size (section 13.7), so no placement of spares can close the miss,
+and the farthest cell of release 1.2 stands at that bound.
+A layout built again from placement, with room kept for the clusters, could
+close it.
+
+The miss stands in ``signoff/pending`` as ``spare_reach``, and the spare
+check reports it as open.
+
+13.5 Change as an ECO
+---------------------
+
+Release 1.1's RTL, scripts and database stay as they are, so ``make`` still
+builds releases 1.0.1 and 1.1. ``make eco-1p2`` takes the spares into
+release 1.1's routed database in the following steps.
+
+1. Release 1.1's final database and parasitics are read. The slack, the
+   wire on each layer, the cells and the area of fill are recorded.
+2. The sites are laid out, and moved or dropped (section 13.3).
+3. Each cluster is packed into the fill of its window, the fill under it is
+   removed, and its ties and tie nets are made. The reach clusters follow.
+4. The legalizer runs with every other cell locked, and the stage stops if
+   it moves a new cell.
+5. Every spare, tie cell and tie net is marked ``dont_touch``.
+6. The tie nets are routed by incremental global routing on Metal2 and
+   Metal3, the lowest routing layers, since Metal1 holds the cell pins and
+   rails. Detailed routing on Metal2 to Metal5 follows, fill closes the
+   gaps, and antennas are checked.
+7. The layout is extracted and timed. The stage stops on negative slack in
+   any mode and corner, on a slew, capacitance or fan-out violation and on
+   an antenna violation.
+8. The final database, DEF, netlist and parasitics are written as for
+   release 1.0, with release 1.1's scan chains, and then the GDS.
+
+The stage writes its figures to ``build/sarm_1p2/eco/reports/eco.txt``, the
+spare and tie cells with their clusters and places to ``spares.txt``, and
+the lists of added, removed, resized and moved cells beside them. The worst
+slack before and after the spares, as the stage measures it with its own
+extraction, is given in the following table in ns. Sign-off's figures
+differ from these.
+
+============  ============  ============  ============  ============
+Scene         Setup before  Setup after   Hold before   Hold after
+============  ============  ============  ============  ============
+func, slow    +1.124        +1.121        +0.261        +0.268
+func, fast    +2.246        +2.246        +0.098        +0.095
+shift, slow   +20.627       +20.624       +0.261        +0.268
+shift, fast   +22.287       +22.286       +0.098        +0.095
+============  ============  ============  ============  ============
+
+The incremental global route left an overflow of 14 among the tie nets and
+rerouted them with the nets around the congestion, and the detailed router
+moved neighbouring wires as well. Signal wire therefore changed on Metal2
+to Metal5, as given in the following table.
+
+=======  ============  ============  ============
+Layer    Start (µm)    End (µm)      Change (µm)
+=======  ============  ============  ============
+Metal2   1,564,784     1,584,344     +19,560
+Metal3   2,335,421     2,371,768     +36,347
+Metal4   2,129,180     2,146,436     +17,256
+Metal5   2,073,668     2,080,429     +6,761
+=======  ============  ============  ============
+
+The layers that release 1.2 changes against release 1.1 are given in the
+following table. The spare and tie cells stand where fill stood, so
+release 1.2 changes the base layers there, and only a change made after it
+can be metal-only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Layers
+     - Change in release 1.2
+   * - Wells, active, poly, implants, contacts and Metal1 inside the cells
+     - the 4,440 spare and tie cells, in place of fill
+   * - Via1 to Via4, Metal2 to Metal5
+     - the tie nets and the neighbouring wires that the router moved
+   * - Metal1 rails, the grid (Metal5 straps and via stacks), TopVia1,
+       TopMetal1, TopVia2, TopMetal2, pins
+     - unchanged
+
+13.6 Use in a metal-only change
+-------------------------------
+
+A later fix takes its cells from the nearest clusters, which the hand-off
+table of the spare cells lists with their places, and changes only the
+layers that the following table allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Layers
+     - In a metal-only change
+   * - Wells, active, poly, implants, contacts, Metal1
+     - never changed
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - may change (signal wires and vias)
+   * - The grid (Metal5 straps and via stacks), TopVia1, TopMetal1, TopVia2,
+       TopMetal2
+     - never changed
+
+The pins of the kit's cells are on Metal1, so an input is cut from its tie
+at the Via1 on its pin or on the Metal2 wire beside it, and the tie cell
+keeps its other loads. The new connections run on Metal2 to Metal5 through
+Via1 to Via4. A spare that the fix does not use stays tied.
+
+A spare register joins the design as follows. Its ``D`` input takes the new
+logic. It joins a scan chain by its ``SCD`` pin, from the scan output of a
+flop of that chain, and by its ``SCE`` pin, from a net of the ``scan_en``
+tree that has room under the fan-out limit of 8. The longest chain (1,325
+flops) can take 34 more before the chains are more than 5% apart
+(1,295 × 1.05 = 1,359), so the new registers of a small fix fit on any
+chain. Its ``CLK`` pin joins a leaf net of its clock that drives register
+clock pins alone and has fewer than 8 loads, and the slew at its clock pin
+must stay within sign-off's 150 ps at the typical corner. Its ``RESET_B``
+stays tied high unless the new register needs the reset of its domain.
+
+The chain description and the scan flush must follow the changed chain.
+The sign-off configuration of such a fix keeps ``base_layers`` in its
+``[frozen]`` table, against release 1.2's final DEF, which holds every
+cell, fill included, where it stood.
+
+13.7 Sign-off
+-------------
+
+``signoff/sarm_1p2.toml`` signs off release 1.2 with the same locked limits
+and block settings as releases 1.0.1 and 1.1. Release 1.2 changes no
+function, so its design description and synthesis netlist are release
+1.1's. Its ``[frozen]`` table starts from release 1.1's final DEF and keeps
+the items of the following table. The cells named ``spare_*`` (the spares,
+their ties and the fill placed beside them) are excepted, with the reason
+that their outputs are unconnected and every input, the registers' clock
+pins included, is tied within its cluster.
+
+============  ===============================================================
+Item          Held to release 1.1
+============  ===============================================================
+ports         the port list
+pins          the pin shapes
+pin_order     the edge and order of the pins
+outline       the die and the core
+placement     no cell moved or removed
+clock_tree    the cells, places and sinks of the tree
+logic         the netlist, apart from sizes, buffers, inverter pairs, cloned
+              gates and swaps of like pins
+============  ===============================================================
+
+The ECO's own targets stand as goals, which were set from this section
+before the first sign-off run of release 1.2. They are given in the
+following table.
+
+===============  =============  ================================================
+Figure           Goal           Derived from
+===============  =============  ================================================
+cells_added      exactly 4,440  185 clusters of 24 cells (17 spares, 7 ties)
+cells_removed    0              no cell of release 1.1 removed
+cells_resized    0              no cell of release 1.1 resized
+cells_moved      0              no cell of release 1.1 moved
+nets_rerouted    at most 1,958  the 1,295 tie nets × 2,860/1,892
+===============  =============  ================================================
+
+In release 1.1 sign-off counted 2,860 rerouted nets where the stage had
+routed 1,892 again, because the detailed router also moves the wires of
+neighbouring nets, and the bound on rerouted nets takes the same ratio.
+Release 1.1's goals were set 10% above the stage's own report, which
+records the result rather than bounding it. Release 1.2's goals are the
+counts of this section, so a layout with a cluster more or fewer fails
+them.
+
+Before the sign-off, ``make signoff`` runs the project's own checks of
+release 1.2. These are the spare check (``scripts/check_spares``, which
+holds the mix, the ties, the tie nets, the unconnected outputs, the absence
+of spare pins on scan and clock nets, and the reach), the scan flush on
+release 1.1's chains, the proof that the final netlist equals release 1.1's
+patched RTL, the floorplan and scan check with the spare registers counted
+apart, and the loop report. ``make handoff`` builds release 1.2's views
+beside those of the other releases, with the table of the spare cells
+(``spares.csv``, one row for each spare and tie cell with its instance,
+cell, cluster and place), which the view check holds to the final DEF
+(integration notes, section 12).

@@ -55,11 +55,25 @@ notch_layer = layout.layer(101, 0)
 die_layer = layout.layer(102, 0)
 pin_layer = layout.layer(103, 0)
 mark_layer = layout.layer(104, 0)
+spare_layer = layout.layer(105, 0)
+legend_layer = layout.layer(106, 0)
+label_layer = layout.layer(107, 0)
 
 # Instances to mark, such as an ECO's cells, one name a line
 marked = set()
 if "mark_file" in globals() and mark_file:
     marked = {line.strip().replace("\\", "") for line in open(mark_file) if line.strip()}
+if "mark_label" not in globals() or not mark_label:
+    mark_label = "ECO cells"
+
+# Spare cells, one name a line. Only the first field of a line counts, so
+# the spare table can be passed as it is.
+spares = set()
+if "spare_file" in globals() and spare_file:
+    for line in open(spare_file):
+        name = re.split(r"[,\s]", line.strip())[0].replace("\\", "")
+        if name and not name.startswith("#") and name != "instance":
+            spares.add(name)
 
 def box(x0, y0, x1, y1):
     return pya.DBox(x0, y0, x1, y1)
@@ -78,10 +92,12 @@ for match in re.finditer(r"\n\s*- (\S+) (\S+)(.*?);", components, re.S):
         top.shapes(sram_layer).insert(shape)
         continue
     name = name.replace("\\", "")
+    # Marks are drawn 12 um wide, since a cell is a speck at this scale
+    centre_x, centre_y = x + width / 2, y + height / 2
     if name in marked:
-        # Marks are drawn 12 um wide, since a cell is a speck at this scale
-        centre_x, centre_y = x + width / 2, y + height / 2
         top.shapes(mark_layer).insert(box(centre_x - 6, centre_y - 6, centre_x + 6, centre_y + 6))
+    if name in spares:
+        top.shapes(spare_layer).insert(box(centre_x - 6, centre_y - 6, centre_x + 6, centre_y + 6))
     for unit, pattern, _ in units:
         if re.search(pattern, name):
             top.shapes(layers[unit]).insert(shape)
@@ -96,6 +112,31 @@ for statement in pins.split(";"):
     if placed and "USE SIGNAL" in statement:
         x, y = int(placed.group(1)) / dbu, int(placed.group(2)) / dbu
         top.shapes(pin_layer).insert(box(x - 8, y - 8, x + 8, y + 8))
+
+# ----------------------------------------------------------------------------
+# Legend
+# ----------------------------------------------------------------------------
+
+# The legend stands in the notch, which holds no cells.
+entries = [("SRAMs", sram_layer)] + [(unit, layers[unit]) for unit, _, _ in units] + [("pins", pin_layer)]
+if marked:
+    entries.append((mark_label, mark_layer))
+if spares:
+    entries.append(("spare cells", spare_layer))
+
+line_pitch = 64
+swatch = 36
+font = pya.TextGenerator.default_generator()
+magnification = swatch / font.dheight()
+left, top_y = notch[0] + 40, notch[3] - 40
+widest = 0
+for number, (label, layer) in enumerate(entries):
+    y = top_y - (number + 1) * line_pitch
+    top.shapes(layer).insert(box(left + 20, y, left + 20 + swatch, y + swatch))
+    words = font.text(label, layout.dbu, magnification).moved(round((left + 40 + swatch) / layout.dbu), round(y / layout.dbu))
+    top.shapes(label_layer).insert(words)
+    widest = max(widest, words.bbox().right * layout.dbu - left)
+top.shapes(legend_layer).insert(box(left, top_y - (len(entries) + 0.6) * line_pitch, left + widest + 20, top_y))
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -122,11 +163,14 @@ def show(layer_number, color, pattern, frame=None):
 
 show(102, 0xFFFFFF, 1, 0x000000)
 show(101, 0x5D3A50, 0)
+show(106, 0xFFFFFF, 0, 0x000000)
 show(100, 0x8FD16A, 0, 0x3C6E2A)
 for number, (unit, _, color) in reversed(list(enumerate(units))):
     show(number, color, 0)
 show(103, 0x000000, 0)
 show(104, 0xFF00FF, 0, 0x000000)
+show(105, 0x00E5FF, 0, 0x00606E)
+show(107, 0x000000, 0)
 
 view.zoom_box(pya.DBox(die[0] - 40, die[1] - 40, die[2] + 40, die[3] + 40))
 view.save_image(png_file, 1400, int(1400 * (die[3] - die[1] + 80) / (die[2] - die[0] + 80)))

@@ -95,6 +95,9 @@ eco-synth: $(ECO_DESIGN)
 # The ECO stage on release 1.0's routed layout, its GDS and its checks
 include flow/eco_1p1.mk
 
+# Release 1.2: spare cells on release 1.1's routed layout
+include flow/eco_1p2.mk
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
@@ -237,8 +240,8 @@ views: $(VIEWS)
 
 clock-report: $(HANDOFF_DIR)/clock_report.txt
 
-# The views of both releases, each held to itself by the view check
-handoff: handoff-views handoff-$(ECO_NAME)
+# The views of every release, each held to itself by the view check
+handoff: handoff-views handoff-$(ECO_NAME) handoff-$(SPARE_NAME)
 
 # Release 1.1's views come from the ECO's layout and its own sign-off run,
 # through the same rules; the ECO's final database is built already.
@@ -251,10 +254,13 @@ handoff-$(ECO_NAME): eco-$(ECO_NAME) $(ECO_SIGNOFF_DIR)/report.json
 	$(MAKE) --no-print-directory handoff-views BUILD_DIR=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
 	  -o $(ECO_BUILD)/final/$(DB)
 
-# Every view of one layout, then the check that holds them to each other
-handoff-views: $(VIEWS) $(TIMING_VIEWS)
+# Every view of one layout, then the check that holds them to each other.
+# A layout with spare cells adds their table.
+SPARE_TABLE ?=
+
+handoff-views: $(VIEWS) $(TIMING_VIEWS) $(SPARE_TABLE)
 	scripts/check_views $(HANDOFF_DIR) flow/config.mk --def $(FINAL_DEF) --map $(KIT_LAYER_MAP) \
-	  --sram-gds $(KIT_SRAM_GDS) --name $(DESIGN_NAME) \
+	  --sram-gds $(KIT_SRAM_GDS) --name $(DESIGN_NAME) $(if $(SPARE_TABLE),--spares $(SPARE_TABLE)) \
 	  --timer "$(TIMER_RUN)" --load-script flow/handoff_sdc_load.tcl \
 	  --effective '$(SIGNOFF_DIR)/timing/{mode}/{corner}/effective.sdc' \
 	  $(foreach corner,slow typ fast,--corner $(corner) $(SIGNOFF_CORNER_$(corner)) $(CORNER_LIBS_$(corner))) \
@@ -287,6 +293,14 @@ picture-$(ECO_NAME): eco-$(ECO_NAME) flow/picture.py
 	  -rd def_file=$(ECO_BUILD)/final/$(DESIGN_NAME).def \
 	  -rd png_file=$(ECO_BUILD)/final/$(DESIGN_NAME)_eco.png \
 	  -rd mark_file=$(ECO_BUILD)/eco/reports/added.txt > $(ECO_BUILD)/final/picture.log 2>&1
+
+# Release 1.2's final layout with release 1.1's ECO cells in magenta and the
+# spare cells marked apart
+picture-$(SPARE_NAME): $(SPARE_BUILD)/handoff/spares.csv flow/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_RUN) -r flow/picture.py \
+	  -rd def_file=$(SPARE_FINAL).def -rd png_file=$(SPARE_BUILD)/final/$(DESIGN_NAME)_spares.png \
+	  -rd mark_file=$(ECO_BUILD)/eco/reports/added.txt -rd mark_label="release 1.1 ECO cells" \
+	  -rd spare_file=$(SPARE_BUILD)/handoff/spares.csv > $(SPARE_BUILD)/final/picture.log 2>&1
 
 # Constraints and taps of the placed design, before routing
 early: $(BUILD_DIR)/place/$(DB)
@@ -327,13 +341,15 @@ scan-flush: $(BUILD_DIR)/final/$(DB)
 # ----------------------------------------------------------------------------
 
 # The GDS and hand-off views, the project's own checks and the loop slack
-# report, then the whole sign-off of the block; SIGNOFF_ARGS may add
-# --record or --release.
+# report, then the whole sign-off of each release; SIGNOFF_ARGS may add
+# --record or --release. The three runs go one after another, since one
+# whole run took up to 29 GB of this machine's 47 GB (run 22).
 SIGNOFF_ARGS ?=
 
-signoff: final views xcheck scan-flush equiv check loops eco-checks
+signoff: final views xcheck scan-flush equiv check loops eco-checks spare-checks
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(ECO_NAME).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(DESIGN_NAME)_$(SPARE_NAME).toml $(SIGNOFF_ARGS)
 
 # The project's own checks of release 1.1: floorplan and scan targets, the
 # four-state reset run on the patched RTL, the loop report, the scan flush
@@ -359,9 +375,10 @@ eco-frozen: eco-$(ECO_NAME)
 # Function checks, coverage and mutants, the reset check, the flow at full
 # size through detailed routing, the ECO stage and the GDS, the early
 # sign-off of the placed design, the floorplan and scan checks, the layout
-# checks of the routed design, and the proof that the final netlist equals
-# the RTL. A miss that signoff/pending lists leaves its run OPEN.
-CI_STEPS = function xcheck final equiv early check layout eco eco-equiv
+# checks of the routed design, the proof that the final netlist equals
+# the RTL, and the spare stage with its check. A miss that signoff/pending
+# lists leaves its run OPEN.
+CI_STEPS = function xcheck final equiv early check layout eco eco-equiv spares
 
 ci:
 	@passed=0; failed=0; \
@@ -389,6 +406,8 @@ ci-check: check
 ci-eco: eco-$(ECO_NAME)
 
 ci-eco-equiv: eco-$(ECO_NAME)-check
+
+ci-spares: spare-check
 
 ci-layout: final
 	signoff run signoff/$(DESIGN_NAME).toml --only macros,grid,routing,slack \

@@ -1,0 +1,830 @@
+# ----------------------------------------------------------------------------
+# eco_spares.tcl : release 1.2 spare cells on the routed layout
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+foreach corner [list {*}$::env(CORNERS) typ] {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+set start_dir $::env(SPARE_START_DIR)
+read_db $start_dir/$::env(DESIGN_NAME).odb
+load_timing {func shift} 1
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $build_dir/eco/reports
+file mkdir $reports
+set fill_cells $::env(FILL_CELLS)
+set tie_fanout $::env(TIE_FANOUT)
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+
+read_spef $start_dir/$::env(DESIGN_NAME)_final.spef
+
+proc slack_table {} {
+  set lines {}
+  foreach scene $::scenes {
+    lappend lines [format "  %-12s setup %8.3f ns  hold %8.3f ns" \
+      $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+  return $lines
+}
+
+set summary [list "start" {*}[slack_table]]
+report_checks -path_delay max -group_path_count 1 -digits 3 > $reports/start_setup.txt
+report_checks -path_delay min -group_path_count 1 -digits 3 > $reports/start_hold.txt
+report_wire_length -summary -detailed_route > $reports/layers_start.txt
+
+# Every cell of the start, fill aside, and the free area that fill holds
+set start_cells {}
+set fill_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] in $fill_cells} {
+    set fill_area [expr {$fill_area + $area}]
+    continue
+  }
+  dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$master getType]]
+}
+
+# Places in bins of the pitch, for searches near a point
+set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
+proc bin_of {x y} {
+  list [expr {int($x / $::pitch)}] [expr {int($y / $::pitch)}]
+}
+
+proc binned {items} {
+  set bins {}
+  foreach item $items {
+    dict lappend bins [bin_of {*}[lrange $item 0 1]] $item
+  }
+  return $bins
+}
+
+# Nearest item of the bins within two bins of a point, and its Manhattan
+# distance; beyond that the distance reads as infinite.
+proc closest {bins x y} {
+  lassign [bin_of $x $y] column line
+  set best 1e30
+  set found ""
+  for {set dx -2} {$dx <= 2} {incr dx} {
+    for {set dy -2} {$dy <= 2} {incr dy} {
+      set key [list [expr {$column + $dx}] [expr {$line + $dy}]]
+      if {![dict exists $bins $key]} continue
+      foreach item [dict get $bins $key] {
+        set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set found $item
+        }
+      }
+    }
+  }
+  list $best $found
+}
+
+proc nearest {bins x y} {
+  lindex [closest $bins $x $y] 0
+}
+
+# Centres of the placed standard cells of the start
+set cell_places {}
+dict for {name cell} $start_cells {
+  if {[lindex $cell 3] eq "BLOCK"} continue
+  lappend cell_places [list {*}[centre [$block findInst $name]] $name]
+}
+
+# ----------------------------------------------------------------------------
+# Cluster sites
+# ----------------------------------------------------------------------------
+
+# Rows hold cells; SRAMs and their halos, and the notch, do not.
+set halo [expr {round($::env(MACRO_PLACE_HALO) * $dbu)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+proc on_rows {x y} {
+  foreach box $::keepouts {
+    if {[inside $x $y $box]} {
+      return 0
+    }
+  }
+  foreach box $::rows {
+    if {[inside $x $y $box]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A checkerboard of sites at the pitch: every point of the plane then lies
+# within one pitch (Manhattan) of a site. The units named dense get a
+# second, finer board over the middle 90% of their cells.
+set core [$block getCoreArea]
+proc board {x0 y0 x1 y1 pitch} {
+  set sites {}
+  set columns [expr {int(($x1 - $x0) / $pitch) + 1}]
+  set lines   [expr {int(($y1 - $y0) / $pitch) + 1}]
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set column [expr {$line % 2}]} {$column < $columns} {incr column 2} {
+      lappend sites [list [expr {round($x0 + $column * $pitch)}] [expr {round($y0 + $line * $pitch)}]]
+    }
+  }
+  return $sites
+}
+
+set candidates [board [expr {[$core xMin] + $pitch / 2}] [expr {[$core yMin] + $pitch / 2}] \
+                      [$core xMax] [$core yMax] $pitch]
+
+foreach pattern $::env(SPARE_DENSE_UNITS) {
+  set xs {}
+  set ys {}
+  dict for {name cell} $start_cells {
+    if {[string match $pattern $name]} {
+      lappend xs [lindex $cell 1]
+      lappend ys [lindex $cell 2]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "spares: no cell matches the dense unit $pattern"
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set low  [expr {[llength $xs] / 20}]
+  set high [expr {[llength $xs] - 1 - $low}]
+  puts [format "spares: dense unit %s from %.1f %.1f to %.1f %.1f um" $pattern \
+    [um [lindex $xs $low]] [um [lindex $ys $low]] [um [lindex $xs $high]] [um [lindex $ys $high]]]
+  lappend candidates {*}[board [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high] \
+                               [expr {$::env(SPARE_DENSE_PITCH) * $dbu}]]
+}
+
+# A site off the rows moves to the nearest placed cell within half the
+# pitch, or is dropped; the reach check below fills the gaps.
+set cell_bins [binned $cell_places]
+set sites {}
+foreach site [lsort -unique $candidates] {
+  if {[on_rows {*}$site]} {
+    lappend sites $site
+    continue
+  }
+  lassign [closest $cell_bins {*}$site] distance place
+  if {$distance <= $pitch / 2} {
+    lappend sites [lrange $place 0 1]
+  }
+}
+set sites [lsort -unique $sites]
+
+puts "spares: [llength $sites] sites on the boards"
+
+# ----------------------------------------------------------------------------
+# Clusters
+# ----------------------------------------------------------------------------
+
+# The tie nets are short and stay on the two lowest routing layers.
+set_routing_layers -signal $::env(SPARE_TIE_LAYERS)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set register_cell $::env(SPARE_REGISTER)
+set cluster_cells {}
+foreach {cell count} $::env(SPARE_MIX) {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend cluster_cells $cell
+  }
+}
+
+# Inputs tied high: the register's reset, which is active low. Every
+# other input is tied low, the register's clock too, so that the clock
+# tree stays as it is until a change uses the register.
+set high_pins $::env(SPARE_HIGH_PINS)
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set spares {}
+set ties {}
+set tie_nets {}
+set registers {}
+set cluster_table {}
+
+proc spare_cell {name cell x y orient} {
+  set inst [odb::dbInst_create $::block [master $cell] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set members {}
+set index 0
+foreach cell $cluster_cells {
+  lappend members [list $cell [string map {sg13g2_ ""} $cell]_$index]
+  incr index
+}
+
+# Each cluster takes the free runs of the rows (abutting fill cells) in a
+# window around its site, widened until its cells fit: the widest cell
+# first, each into the run nearest the site that still has room. The fill
+# under the cells goes, and new fill closes the gaps after routing.
+set fill_bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    dict lappend fill_bins [bin_of {*}[centre $inst]] $inst
+  }
+}
+
+proc window_fill {window} {
+  lassign [bin_of [lindex $window 0] [lindex $window 1]] column0 line0
+  lassign [bin_of [lindex $window 2] [lindex $window 3]] column1 line1
+  set found {}
+  for {set column $column0} {$column <= $column1} {incr column} {
+    for {set line $line0} {$line <= $line1} {incr line} {
+      if {![dict exists $::fill_bins [list $column $line]]} continue
+      foreach inst [dict get $::fill_bins [list $column $line]] {
+        if {[inside {*}[centre $inst] $window]} {
+          lappend found [list $column $line] $inst
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Runs as {x0 x1 y orient}, from fill cells that abut in a row
+proc free_runs {found} {
+  set pieces {}
+  foreach {key inst} $found {
+    set box [$inst getBBox]
+    lappend pieces [list [$box xMin] [$box xMax] [$box yMin] [$inst getOrient]]
+  }
+  set runs {}
+  foreach piece [lsort -integer -index 2 [lsort -integer -index 0 $pieces]] {
+    lassign $piece x0 x1 y orient
+    if {[llength $runs] > 0} {
+      lassign [lindex $runs end] rx0 rx1 ry
+      if {$ry == $y && $rx1 == $x0} {
+        lset runs end 1 $x1
+        continue
+      }
+    }
+    lappend runs [list $x0 $x1 $y $orient]
+  }
+  return $runs
+}
+
+# Metal2 tracks that the wires and vias of the start take in each row. A
+# new pin under a taken track has no access there, and the router then
+# moves the wire of the neighbour that takes it. A shape blocks every track
+# within a via's pad and spacing of it.
+set metal2      [[[ord::get_db] getTech] findLayer Metal2]
+lassign [[$block findTrackGrid $metal2] getGridPatternX 0] track_origin track_count track_step
+set track_reach [expr {round(0.35 * $dbu)}]
+set row_origin  [$core yMin]
+set taken_tracks {}
+set shape_itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $shape_itr begin $wire
+  while {[$shape_itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || ($metal2 ne [$via getBottomLayer] && $metal2 ne [$via getTopLayer])} continue
+    } elseif {[$shape getTechLayer] ne $metal2} {
+      continue
+    }
+    set first_row [expr {([$shape yMin] - $row_origin) / $site_height}]
+    set last_row  [expr {([$shape yMax] - 1 - $row_origin) / $site_height}]
+    set first_track [expr {int(ceil(double([$shape xMin] - $track_reach - $track_origin) / $track_step))}]
+    set last_track  [expr {int(floor(double([$shape xMax] + $track_reach - $track_origin) / $track_step))}]
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+      for {set track $first_track} {$track <= $last_track} {incr track} {
+        dict set taken_tracks "$row $track" 1
+      }
+    }
+  }
+}
+puts "spares: [dict size $taken_tracks] Metal2 track places taken in the rows"
+set blocked_cost [expr {$::env(SPARE_BLOCKED_PIN_COST) * $dbu}]
+
+# Metal1 x spans of each signal pin of a cell
+proc pin_spans {cell} {
+  if {[info exists ::spans($cell)]} {
+    return $::spans($cell)
+  }
+  set spans {}
+  foreach mterm [[master $cell] getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set low 1e30
+    set high -1e30
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal1"} continue
+        set low  [expr {min($low, [$box xMin])}]
+        set high [expr {max($high, [$box xMax])}]
+      }
+    }
+    if {$low <= $high} {
+      lappend spans [list $low $high]
+    }
+  }
+  set ::spans($cell) $spans
+  return $spans
+}
+
+# Pins of a cell at x in a row that find no free Metal2 track over them
+proc blocked_pins {cell x y} {
+  set row [expr {($y - $::row_origin) / $::site_height}]
+  set blocked 0
+  foreach span [pin_spans $cell] {
+    lassign $span low high
+    set first [expr {int(ceil(double($x + $low - $::track_origin) / $::track_step))}]
+    set last  [expr {int(floor(double($x + $high - $::track_origin) / $::track_step))}]
+    set free 0
+    for {set track $first} {$track <= $last} {incr track} {
+      if {![dict exists $::taken_tracks "$row $track"]} {
+        set free 1
+        break
+      }
+    }
+    incr blocked [expr {!$free}]
+  }
+  return $blocked
+}
+
+# The best place of a cell in the runs, as {run x}: nearest the point,
+# with each blocked pin counted as a set distance; or none. A register's
+# place sets the reach of its cluster, so distance alone places it.
+proc best_place {runs cell x y} {
+  set width [[master $cell] getWidth]
+  set cost  [expr {$cell eq $::register_cell ? 0 : $::blocked_cost}]
+  set step  [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set best {}
+  set best_score 1e30
+  set index 0
+  foreach run $runs {
+    lassign $run x0 x1 ry
+    for {set px $x0} {$px + $width <= $x1} {incr px $step} {
+      set score [expr {abs($px + $width / 2 - $x) + abs($ry - $y)}]
+      if {$cost > 0} {
+        set score [expr {$score + [blocked_pins $cell $px $ry] * $cost}]
+      }
+      if {$score < $best_score} {
+        set best [list $index $px]
+        set best_score $score
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+# A cell placed at x in a run splits it into what is left on either side.
+proc take_run {runs index px width} {
+  lassign [lindex $runs $index] x0 x1 ry orient
+  set left  [list $x0 $px $ry $orient]
+  set right [list [expr {$px + $width}] $x1 $ry $orient]
+  set pieces {}
+  foreach piece [list $left $right] {
+    if {[lindex $piece 1] > [lindex $piece 0]} {
+      lappend pieces $piece
+    }
+  }
+  lreplace $runs $index $index {*}$pieces
+}
+
+# Places {cell suffix x y orient} of the spare cells, widest first, and the
+# runs left over; or none
+proc pack {runs x y} {
+  set places {}
+  foreach member [lsort -command {apply {{a b} {
+      expr {[[master [lindex $b 0]] getWidth] - [[master [lindex $a 0]] getWidth]}}}} $::members] {
+    set cell [lindex $member 0]
+    set best [best_place $runs $cell $x $y]
+    if {$best eq {}} {
+      return {}
+    }
+    lassign $best index px
+    lassign [lindex $runs $index] x0 x1 ry orient
+    lappend places [list {*}$member $px $ry $orient]
+    set runs [take_run $runs $index $px [[master $cell] getWidth]]
+  }
+  return [list $places $runs]
+}
+
+# Tie places {cell suffix x y orient pins}, with the spare pins {suffix pin}
+# that each ties. The inputs of each level go in groups of the fan-out
+# limit, each grown from the lowest free pin by its nearest neighbours, and
+# each group's tie stands in the free run nearest the group's centre, so
+# that the tie nets stay short.
+proc place_ties {places runs} {
+  set pins {lo {} hi {}}
+  foreach place $places {
+    lassign $place cell suffix px py
+    set master [master $cell]
+    set cx [expr {$px + [$master getWidth] / 2}]
+    set cy [expr {$py + [$master getHeight] / 2}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+      set kind [expr {[$mterm getName] in $::high_pins ? "hi" : "lo"}]
+      dict lappend pins $kind [list $cx $cy $suffix [$mterm getName]]
+    }
+  }
+  set ties {}
+  foreach {kind cell} [list lo $::env(SPARE_TIE_LOW) hi $::env(SPARE_TIE_HIGH)] {
+    set free [lsort -integer -index 1 [lsort -integer -index 0 [dict get $pins $kind]]]
+    set width [[master $cell] getWidth]
+    set index 0
+    while {[llength $free] > 0} {
+      lassign [lindex $free 0] sx sy
+      set free [lsort -integer -index 4 [lmap pin $free {
+        list {*}$pin [expr {abs([lindex $pin 0] - $sx) + abs([lindex $pin 1] - $sy)}]
+      }]]
+      set group [lmap pin [lrange $free 0 [expr {$::tie_fanout - 1}]] { lrange $pin 0 3 }]
+      set free  [lmap pin [lrange $free $::tie_fanout end] { lrange $pin 0 3 }]
+      set gx [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 0 }]] / [llength $group]}]
+      set gy [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group]}]
+      set best [best_place $runs $cell $gx $gy]
+      if {$best eq {}} {
+        return {}
+      }
+      lassign $best run px
+      lassign [lindex $runs $run] x0 x1 ry orient
+      lappend ties [list $cell tie${kind}_$index $px $ry $orient [lmap pin $group { lrange $pin 2 3 }]]
+      set runs [take_run $runs $run $px $width]
+      incr index
+    }
+  }
+  return $ties
+}
+
+# The fill of the window and the places, or nothing within the limit. A
+# square window serves a cell that needs a register within its reach.
+proc find_places {x y limit {square 0}} {
+  set half_width  [expr {40 * $::dbu}]
+  set half_height [expr {$square ? $half_width : round(4.5 * $::site_height)}]
+  while {$half_width <= $limit} {
+    set window [list [expr {$x - $half_width}] [expr {$y - $half_height}] \
+                     [expr {$x + $half_width}] [expr {$y + $half_height}]]
+    set found  [window_fill $window]
+    set packed [pack [free_runs $found] $x $y]
+    if {$packed ne {}} {
+      set ties [place_ties {*}$packed]
+      if {$ties ne {}} {
+        return [list $found [concat [lindex $packed 0] $ties]]
+      }
+    }
+    set half_width  [expr {$half_width * 3 / 2}]
+    set half_height [expr {$half_height * 3 / 2}]
+  }
+  return {}
+}
+
+proc register_centres {places} {
+  set centres {}
+  foreach place $places {
+    lassign $place cell suffix px py
+    if {$cell eq $::register_cell} {
+      set master [master $cell]
+      lappend centres [list [expr {$px + [$master getWidth] / 2}] [expr {$py + [$master getHeight] / 2}]]
+    }
+  }
+  return $centres
+}
+
+set fill_removed 0
+proc add_cluster {x y found places} {
+  set cluster [llength $::cluster_table]
+  set taken {}
+  set made {}
+  foreach place $places {
+    lassign $place cell suffix px py orient
+    set inst [spare_cell spare_${cluster}_$suffix $cell $px $py $orient]
+    dict set made $suffix $inst
+    dict lappend taken $py [list $px [expr {$px + [[$inst getMaster] getWidth]}]]
+  }
+  foreach {key inst} $found {
+    set box [$inst getBBox]
+    if {![dict exists $taken [$box yMin]]} continue
+    foreach span [dict get $taken [$box yMin]] {
+      lassign $span low high
+      if {[$box xMin] < $high && [$box xMax] > $low} {
+        dict set ::fill_bins $key [lsearch -all -inline -not -exact [dict get $::fill_bins $key] $inst]
+        odb::dbInst_destroy $inst
+        incr ::fill_removed
+        break
+      }
+    }
+  }
+
+  # Spares, and ties with the pins of their groups
+  foreach place $places {
+    lassign $place cell suffix px py orient group
+    set inst [dict get $made $suffix]
+    if {![string match tie* $suffix]} {
+      lappend ::spares $inst
+      if {$cell eq $::register_cell} {
+        lappend ::registers $inst
+      }
+      continue
+    }
+    lappend ::ties $inst
+    set net [odb::dbNet_create $::block spare_${cluster}_[string range $suffix 3 4][string range $suffix 6 end]]
+    $net setSigType SIGNAL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach pin $group {
+      lassign $pin spare_suffix name
+      [[dict get $made $spare_suffix] findITerm $name] connect $net
+    }
+    lappend ::tie_nets $net
+  }
+  lappend ::cluster_table [list $cluster $x $y]
+}
+
+# A board site may look far for room, and is left out where none is found.
+set board_left 0
+foreach site [lsort -integer -index 1 [lsort -integer -index 0 $sites]] {
+  set found [find_places {*}$site [expr {400 * $dbu}]]
+  if {$found eq {}} {
+    incr board_left
+    continue
+  }
+  add_cluster {*}$site {*}$found
+}
+set board_clusters [llength $cluster_table]
+
+# A placed cell beyond the reach of every spare register, in row order,
+# becomes the site of one more cluster where one fits with a register in
+# that reach. The free runs of the rows decide where none can.
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set register_bins [binned [lmap inst $registers { centre $inst }]]
+set unreached 0
+foreach place [lsort -integer -index 1 [lsort -integer -index 0 $cell_places]] {
+  lassign $place x y
+  if {[nearest $register_bins $x $y] <= $reach} continue
+  set found [find_places $x $y $reach 1]
+  if {$found ne {}} {
+    set centres [register_centres [lindex $found 1]]
+    if {[nearest [binned $centres] $x $y] <= $reach} {
+      add_cluster $x $y {*}$found
+      foreach centre $centres {
+        dict lappend register_bins [bin_of {*}$centre] $centre
+      }
+      continue
+    }
+  }
+  incr unreached
+}
+set added_clusters [expr {[llength $cluster_table] - $board_clusters}]
+set new_cells [concat $spares $ties]
+puts "spares: [llength $cluster_table] clusters ($added_clusters for reach, $board_left board sites without\
+ room), [llength $spares] spare cells, [llength $ties] tie cells, $unreached cells out of reach"
+
+# ----------------------------------------------------------------------------
+# Legal places
+# ----------------------------------------------------------------------------
+
+# The packed places are legal already. The legalizer runs over them with
+# every other cell locked, and must move none.
+set packed [lmap inst $new_cells { $inst getLocation }]
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM}} {
+    lappend held [list $inst $status]
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_connect
+detailed_placement
+foreach item $held {
+  lassign $item inst status
+  $inst setPlacementStatus $status
+}
+
+set legalized 0
+set largest_move 0.0
+foreach inst $new_cells place $packed {
+  if {[list {*}[$inst getLocation]] ne $place} {
+    incr legalized
+  }
+  set cluster [lindex [split [$inst getName] _] 1]
+  lassign [lrange [lindex $cluster_table $cluster] 1 2] x y
+  lassign [centre $inst] cx cy
+  set largest_move [expr {max($largest_move, [um [expr {abs($cx - $x) + abs($cy - $y)}]])}]
+}
+puts [format "spares: farthest cell from its site %.1f um, %d moved by the legalizer" $largest_move $legalized]
+
+# No later repair may size, buffer or remove a spare or its ties.
+foreach inst $new_cells {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/route_drc.rpt \
+  -verbose 1
+
+filler_placement -prefix spare_fill_ $fill_cells
+global_connect
+check_placement
+set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+set spef $build_dir/eco/$::env(DESIGN_NAME).spef
+extract_for_timing $spef
+lappend summary "after the spares" {*}[slack_table]
+report_checks -path_delay max -group_path_count 1 -digits 3 > $reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 1 -digits 3 > $reports/eco_hold.txt
+set misses {}
+foreach scene $scenes {
+  foreach {kind slack} [list setup [worst_slack -max -scene $scene] hold [worst_slack -min -scene $scene]] {
+    if {$slack < 0} {
+      lappend misses [format "%s %s %.3f ns" $kind $scene $slack]
+    }
+  }
+}
+if {$legalized > 0} {
+  lappend misses "$legalized spare cells moved by the legalizer"
+}
+if {$antenna_nets != 0} {
+  lappend misses "$antenna_nets nets over the antenna rule"
+}
+foreach {kind count} [list \
+    slew        [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout      [sta::max_fanout_violation_count]] {
+  if {$count > 0} {
+    lappend misses "$kind $count violations"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+report_wire_length -summary -detailed_route > $reports/layers_eco.txt
+
+set added {}
+set resized {}
+set moved {}
+set removed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master in $fill_cells} continue
+  if {![dict exists $start_cells $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $start_cells $name] start_master x y
+  if {$master ne $start_master} {
+    lappend resized $name
+  }
+  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+    lappend moved $name
+  }
+}
+dict for {name cell} $start_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+
+# Distance from every placed cell of the start to the nearest spare register
+set register_bins [binned [lmap inst $registers { centre $inst }]]
+set farthest 0
+set farthest_cell ""
+foreach place $cell_places {
+  lassign $place x y name
+  set distance [nearest $register_bins {*}[centre [$block findInst $name]]]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_cell $name
+  }
+}
+
+set spare_area 0.0
+foreach inst $new_cells {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc layer_lengths {file} {
+  set lengths {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)um} $line -> layer length]} {
+      dict set lengths $layer $length
+    }
+  }
+  close $channel
+  return $lengths
+}
+set start_lengths [layer_lengths $reports/layers_start.txt]
+set layer_lines {}
+dict for {layer length} [layer_lengths $reports/layers_eco.txt] {
+  set before [expr {[dict exists $start_lengths $layer] ? [dict get $start_lengths $layer] : 0.0}]
+  lappend layer_lines [format "  %-8s %12.1f um %12.1f um %+10.1f um" $layer $before $length [expr {$length - $before}]]
+}
+
+lappend summary "" \
+  [format "%-32s %8d" "clusters" [llength $cluster_table]] \
+  [format "%-32s %8d" "  on the boards" $board_clusters] \
+  [format "%-32s %8d" "  added for reach" $added_clusters] \
+  [format "%-32s %8d" "board sites without room" $board_left] \
+  [format "%-32s %8d" "cells out of reach" $unreached] \
+  [format "%-32s %8d" "spare cells" [llength $spares]] \
+  [format "%-32s %8d" "tie cells" [llength $ties]] \
+  [format "%-32s %8d" "standard cells of the start" [llength $cell_places]] \
+  [format "%-32s %8.2f %%" "spares over those cells" [expr {100.0 * [llength $spares] / [llength $cell_places]}]] \
+  [format "%-32s %8.1f um2" "area of spares and ties" $spare_area] \
+  [format "%-32s %8.1f um2" "free area (fill) at the start" $fill_area] \
+  [format "%-32s %8.2f %%" "share of the free area" [expr {100.0 * $spare_area / $fill_area}]] \
+  [format "%-32s %8d" "fill cells removed" $fill_removed] \
+  [format "%-32s %8.1f um" "farthest cell from its site" $largest_move] \
+  [format "%-32s %8d" "cells the legalizer moved" $legalized] \
+  [format "%-32s %8.1f um" "farthest cell from a register" [um $farthest]] \
+  [format "%-32s %8d" "cells added" [llength $added]] \
+  [format "%-32s %8d" "cells removed" [llength $removed]] \
+  [format "%-32s %8d" "cells resized" [llength $resized]] \
+  [format "%-32s %8d" "cells moved" [llength $moved]] \
+  [format "%-32s %8d" "tie nets" [llength $tie_nets]] \
+  "" "signal wire by layer, start and end" {*}$layer_lines \
+  "" "misses: [expr {$misses eq {} ? {none} : [join $misses {; }]}]"
+
+set channel [open $reports/eco.txt w]
+puts $channel [join $summary "\n"]
+close $channel
+puts [join $summary "\n"]
+
+# Clusters and their cells, for the hand-off's table
+set channel [open $reports/spares.txt w]
+foreach inst [concat $spares $ties] {
+  set cluster [lindex [split [$inst getName] _] 1]
+  lassign [$inst getLocation] x y
+  puts $channel [format "%s %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] $cluster [um $x] [um $y]]
+}
+close $channel
+foreach {file names} [list added.txt $added removed.txt $removed resized.txt $resized moved.txt $moved] {
+  set channel [open $reports/$file w]
+  foreach name $names {
+    puts $channel [string map {\\ ""} $name]
+  }
+  close $channel
+}
+
+if {[llength $misses] > 0} {
+  error "spares: [join $misses {; }]"
+}
+report_stage eco
+save_stage eco

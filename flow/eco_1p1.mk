@@ -55,7 +55,7 @@ $(ECO_EDITS): $(ECO_CONES_DIR)/inputs.sha256
 # Layout
 # ----------------------------------------------------------------------------
 
-$(ECO_BUILD)/eco/inputs.sha256: FORCE $(ECO_EDITS) flow/eco_trip.tcl $(FLOW_COMMON) $(ALL_SDC)
+$(ECO_BUILD)/eco/inputs.sha256: FORCE $(ECO_EDITS) flow/eco_trip.tcl flow/eco_common.tcl $(FLOW_COMMON) $(ALL_SDC)
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^) $(ECO_START_FILES); \
 	   $(foreach setting,COMMON_SETTINGS $(COMMON_SETTINGS) $(ECO_1P1_SETTINGS),echo '$(setting)=$($(setting))';) } > $@.new

@@ -3,15 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/eco_common.tcl
 
-foreach corner [list {*}$::env(CORNERS) typ] {
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-  }
-}
 set start_dir $::env(SPARE_START_DIR)
-read_db $start_dir/$::env(DESIGN_NAME).odb
-load_timing {func shift} 1
+load_start $start_dir
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -24,29 +19,14 @@ proc um {value} {
   expr {$value / double($::dbu)}
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
 
 read_spef $start_dir/$::env(DESIGN_NAME)_final.spef
 
-proc slack_table {} {
-  set lines {}
-  foreach scene $::scenes {
-    lappend lines [format "  %-12s setup %8.3f ns  hold %8.3f ns" \
-      $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-  }
-  return $lines
-}
-
 set summary [list "start" {*}[slack_table]]
-report_checks -path_delay max -group_path_count 1 -digits 3 > $reports/start_setup.txt
-report_checks -path_delay min -group_path_count 1 -digits 3 > $reports/start_hold.txt
+worst_paths start
 report_wire_length -summary -detailed_route > $reports/layers_start.txt
 
 # Every cell of the start, fill aside, and the free area that fill holds
@@ -114,14 +94,7 @@ dict for {name cell} $start_cells {
 # ----------------------------------------------------------------------------
 
 # Rows hold cells; SRAMs and their halos, and the notch, do not.
-set halo [expr {round($::env(MACRO_PLACE_HALO) * $dbu)}]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  set box [$inst getBBox]
-  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
+set keepouts [macro_keepouts]
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -663,13 +636,7 @@ foreach net $tie_nets {
 # Routing
 # ----------------------------------------------------------------------------
 
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-
-detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/route_drc.rpt \
-  -verbose 1
+route_changes
 
 filler_placement -prefix spare_fill_ $fill_cells
 global_connect
@@ -683,8 +650,7 @@ set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
 set spef $build_dir/eco/$::env(DESIGN_NAME).spef
 extract_for_timing $spef
 lappend summary "after the spares" {*}[slack_table]
-report_checks -path_delay max -group_path_count 1 -digits 3 > $reports/eco_setup.txt
-report_checks -path_delay min -group_path_count 1 -digits 3 > $reports/eco_hold.txt
+worst_paths eco
 set misses {}
 foreach scene $scenes {
   foreach {kind slack} [list setup [worst_slack -max -scene $scene] hold [worst_slack -min -scene $scene]] {
@@ -699,14 +665,7 @@ if {$legalized > 0} {
 if {$antenna_nets != 0} {
   lappend misses "$antenna_nets nets over the antenna rule"
 }
-foreach {kind count} [list \
-    slew        [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout      [sta::max_fanout_violation_count]] {
-  if {$count > 0} {
-    lappend misses "$kind $count violations"
-  }
-}
+lappend misses {*}[electrical_misses]
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -714,26 +673,8 @@ foreach {kind count} [list \
 
 report_wire_length -summary -detailed_route > $reports/layers_eco.txt
 
-set added {}
-set resized {}
-set moved {}
+lassign [cell_changes $start_cells $fill_cells] added resized moved
 set removed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {$master in $fill_cells} continue
-  if {![dict exists $start_cells $name]} {
-    lappend added $name
-    continue
-  }
-  lassign [dict get $start_cells $name] start_master x y
-  if {$master ne $start_master} {
-    lappend resized $name
-  }
-  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
-    lappend moved $name
-  }
-}
 dict for {name cell} $start_cells {
   if {[$block findInst $name] eq "NULL"} {
     lappend removed $name
@@ -759,24 +700,6 @@ foreach inst $new_cells {
   set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-proc layer_lengths {file} {
-  set lengths {}
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(\S+)\s+([0-9.]+)um} $line -> layer length]} {
-      dict set lengths $layer $length
-    }
-  }
-  close $channel
-  return $lengths
-}
-set start_lengths [layer_lengths $reports/layers_start.txt]
-set layer_lines {}
-dict for {layer length} [layer_lengths $reports/layers_eco.txt] {
-  set before [expr {[dict exists $start_lengths $layer] ? [dict get $start_lengths $layer] : 0.0}]
-  lappend layer_lines [format "  %-8s %12.1f um %12.1f um %+10.1f um" $layer $before $length [expr {$length - $before}]]
-}
-
 lappend summary "" \
   [format "%-32s %8d" "clusters" [llength $cluster_table]] \
   [format "%-32s %8d" "  on the boards" $board_clusters] \
@@ -799,7 +722,7 @@ lappend summary "" \
   [format "%-32s %8d" "cells resized" [llength $resized]] \
   [format "%-32s %8d" "cells moved" [llength $moved]] \
   [format "%-32s %8d" "tie nets" [llength $tie_nets]] \
-  "" "signal wire by layer, start and end" {*}$layer_lines \
+  "" "signal wire by layer, start and end" {*}[layer_lines] \
   "" "misses: [expr {$misses eq {} ? {none} : [join $misses {; }]}]"
 
 set channel [open $reports/eco.txt w]
@@ -815,13 +738,7 @@ foreach inst [concat $spares $ties] {
   puts $channel [format "%s %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] $cluster [um $x] [um $y]]
 }
 close $channel
-foreach {file names} [list added.txt $added removed.txt $removed resized.txt $resized moved.txt $moved] {
-  set channel [open $reports/$file w]
-  foreach name $names {
-    puts $channel [string map {\\ ""} $name]
-  }
-  close $channel
-}
+write_lists [list added.txt $added removed.txt $removed resized.txt $resized moved.txt $moved]
 
 if {[llength $misses] > 0} {
   error "spares: [join $misses {; }]"

@@ -3,17 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/eco_common.tcl
 
-# The typical corner serves the check of the new clock nets alone, and
-# must be read before the first scene is defined.
-foreach corner [list {*}$::env(CORNERS) typ] {
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-  }
-}
 set start_dir $::env(ECO_START_DIR)
-read_db $start_dir/$::env(DESIGN_NAME).odb
-load_timing {func shift} 1
+load_start $start_dir
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block   [ord::get_db_block]
@@ -29,20 +22,6 @@ set fanout_limit $::env(CTS_CLUSTER_SIZE)
 
 # Slack of the start on its own extraction
 read_spef $start_dir/$::env(DESIGN_NAME)_final.spef
-
-proc slack_table {} {
-  set lines {}
-  foreach scene $::scenes {
-    lappend lines [format "  %-12s setup %8.3f ns  hold %8.3f ns" \
-      $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-  }
-  return $lines
-}
-
-proc worst_paths {stage} {
-  report_checks -path_delay max -group_path_count 1 -digits 3 > $::reports/${stage}_setup.txt
-  report_checks -path_delay min -group_path_count 1 -digits 3 > $::reports/${stage}_hold.txt
-}
 
 set summary [list "start" {*}[slack_table]]
 worst_paths start
@@ -159,11 +138,6 @@ foreach connection $connections {
 # First places
 # ----------------------------------------------------------------------------
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc port_point {port} {
   set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -231,14 +205,7 @@ foreach drive $drives {
 # A cell takes the mean of its points, or, where that falls inside an SRAM
 # or its halo, the point nearest the mean. From inside an SRAM the
 # legalizer moved cells by up to 357 um.
-set halo [expr {round($::env(MACRO_PLACE_HALO) * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  set box [$inst getBBox]
-  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
+set macro_boxes [macro_keepouts]
 
 # A point inside an SRAM or its halo goes to the nearest side of the halo.
 proc clear_of_macros {point} {
@@ -984,13 +951,7 @@ foreach net $rerouted {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-
-detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/route_drc.rpt \
-  -verbose 1
+route_changes
 
 # ----------------------------------------------------------------------------
 # Timing
@@ -1176,53 +1137,12 @@ check_placement
 
 report_wire_length -summary -detailed_route > $reports/layers_eco.txt
 
-set added {}
-set resized {}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {$master in $fill_cells} continue
-  if {![dict exists $start_cells $name]} {
-    lappend added $name
-    continue
-  }
-  lassign [dict get $start_cells $name] start_master x y
-  if {$master ne $start_master} {
-    lappend resized $name
-  }
-  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
-    lappend moved $name
-  }
-}
+lassign [cell_changes $start_cells $fill_cells] added resized moved
 set fill_now 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} {
     incr fill_now
   }
-}
-
-proc layer_lengths {file} {
-  set lengths {}
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(\S+)\s+([0-9.]+)um} $line -> layer length]} {
-      dict set lengths $layer $length
-    }
-  }
-  close $channel
-  return $lengths
-}
-
-proc layer_lines {} {
-  set start [layer_lengths $::reports/layers_start.txt]
-  set end   [layer_lengths $::reports/layers_eco.txt]
-  set lines {}
-  dict for {layer length} $end {
-    set before [expr {[dict exists $start $layer] ? [dict get $start $layer] : 0.0}]
-    lappend lines [format "  %-8s %12.1f um %12.1f um %+10.1f um" $layer $before $length [expr {$length - $before}]]
-  }
-  return $lines
 }
 
 set chains [trace_chains]
@@ -1261,14 +1181,8 @@ puts $channel [join $summary "\n"]
 close $channel
 puts [join $summary "\n"]
 
-foreach {file names} [list added.txt $added removed.txt $removed_cells resized.txt $resized moved.txt $moved \
-                          fill_removed.txt $fill_lost] {
-  set channel [open $reports/$file w]
-  foreach name $names {
-    puts $channel [string map {\\ ""} $name]
-  }
-  close $channel
-}
+write_lists [list added.txt $added removed.txt $removed_cells resized.txt $resized moved.txt $moved \
+                 fill_removed.txt $fill_lost]
 
 # A clock net over its limits stops the stage before the database is saved.
 if {[llength $clock_misses] > 0} {

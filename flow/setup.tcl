@@ -150,6 +150,13 @@ proc eco_misses {} {
       lappend misses [format "hold  %-12s %8.3f ns" $scene $hold]
     }
   }
+  lappend misses {*}[electrical_misses]
+  return $misses
+}
+
+# Slew, capacitance and fan-out against their limits
+proc electrical_misses {} {
+  set misses {}
   foreach {kind count} [list \
       slew        [sta::max_slew_violation_count] \
       capacitance [sta::max_capacitance_violation_count] \

@@ -227,8 +227,9 @@ foreach cell $cluster_cells {
 
 # Each cluster takes the free runs of the rows (abutting fill cells) in a
 # window around its site, widened until its cells fit: the widest cell
-# first, each into the run nearest the site that still has room. The fill
-# under the cells goes, and new fill closes the gaps after routing.
+# first, each to the best free place (best_place below), the ties last.
+# The fill under the cells goes, and new fill closes the gaps after
+# routing.
 set fill_bins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} {

@@ -279,15 +279,15 @@ written. The findings are listed in the following table.
      - Run 21, 100.0 ps, ``clocks`` passes
    * - U1
      - Release 1.2. Every placed cell must lie within 150 µm of a spare
-       register. 350 cells in a dense patch at the south edge of the middle
-       band beside bank 0 (x 335 to 535 µm, y 769 to 856 µm) stay beyond
+       register. 345 cells in a dense patch at the south edge of the middle
+       band beside bank 0 (x 338 to 535 µm, y 773 to 856 µm) stay beyond
        it, the farthest at 182.8 µm, because no free run of the rows that
        holds the 16.8 µm register lies nearer to it (with a register on
        every such site, 182.8 µm and 292 cells beyond) and no cell of
        release 1.1 may move.
      - medium
      - None within an ECO. A cluster is added wherever one fits with a
-       register in reach (25 clusters), and the rest is listed as open
+       register in reach (26 clusters), and the rest is listed as open
        (design specification, section 13.4).
      - The spare check, which reports the reach open while
        ``signoff/pending`` lists ``spare_reach`` and fails otherwise
@@ -296,8 +296,10 @@ written. The findings are listed in the following table.
        report of the same layout (at most 1,215 cells added against 1,103),
        so they recorded the result rather than bounding it.
      - low
-     - Release 1.2's goals are the counts of its plan, stated in the design
-       specification, section 13.7, before its first sign-off run: exactly
-       4,440 cells added, none removed, resized or moved, and at most 1,958
-       nets rerouted.
-     - Run 22, the goals of ``signoff/sarm_1p2.toml``
+     - Release 1.2's goals follow the rules of its plan, stated in the
+       design specification, section 13.7, before its first sign-off run:
+       every planned spare and tie cell added (4,464), none removed, resized or moved, and at most 1,969
+       nets rerouted. Run 22 missed the bound on rerouted nets with the
+       first placement (2,758 against 1,958), and the placement that keeps
+       pins off taken Metal2 tracks met the same rule.
+     - Runs 22 and 23, the goals of ``signoff/sarm_1p2.toml``

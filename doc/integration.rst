@@ -58,11 +58,13 @@ whole block.
 ================
 
 ``make handoff`` writes the views of release 1.0.1 to
-``build/sarm/handoff/`` and those of release 1.1 to
-``build/sarm_1p1/handoff/`` (section 11). Each set comes from its final DEF
-and GDS and from its own sign-off run, by default ``build/signoff/sarm``
-and ``build/signoff/sarm-1p1``; ``make handoff-views SIGNOFF_DIR=DIR``
-builds release 1.0.1's from another run. A clean checkout runs the whole
+``build/sarm/handoff/``, those of release 1.1 to
+``build/sarm_1p1/handoff/`` (section 11) and those of release 1.2 to
+``build/sarm_1p2/handoff/`` (section 12). Each set comes from its final DEF
+and GDS and from its own sign-off run, by default ``build/signoff/sarm``,
+``build/signoff/sarm-1p1`` and ``build/signoff/sarm-1p2``.
+``make handoff-views SIGNOFF_DIR=DIR`` builds release 1.0.1's from another
+run. A clean checkout runs the whole
 sign-off first because its reports are missing. The target
 first checks that the sign-off run judged exactly this DEF, this GDS and
 both constraint files, and it ends with the view check of section 2.3.
@@ -211,7 +213,10 @@ and exits with 1 on any mismatch. It compares the following:
   pin has its pin shape, drawn metal and label on the layers of the kit's
   layer map, no cell is empty that the kit's SRAM layout does not leave
   empty, the SRAM cell matches the kit's layout in size and hierarchy, and
-  every DEF component is placed in the GDS as often as in the DEF.
+  every DEF component is placed in the GDS as often as in the DEF;
+- where the set has a table of spare cells (section 12.1), every spare and
+  tie cell of the DEF has its row, with the same cell, place and
+  orientation, and the table has no other row.
 
 On the views of runs 15 and 16 the check passed with 359 signal pins, 2
 supplies, 23 files and no miss, and with the constraints of release 1.0.1
@@ -855,3 +860,108 @@ The trip record and the widened boundary number add 99 registers and about
 record), and release 1.1's netlist, SPEF and timing models replace release
 1.0's as a set. Release 1.0.1 stays buildable and signed off from the same
 checkout, so the chip can take either.
+
+12 Release 1.2: spare cells
+===========================
+
+Release 1.2 adds 186 clusters of spare cells to the routed layout of
+release 1.1, so that a later fix can be made in the metal and via layers
+alone (design specification, section 13). It changes no function. Its
+ports, pin shapes and their order, outline, supply pins and grid are those
+of release 1.1, and so are the places of release 1.1's cells, the logic
+and the clock tree, which sign-off's ``[frozen]`` check holds, and the 16
+scan chains. The chip's floorplan, grid and software need no change.
+
+``make handoff`` builds release 1.2's views into ``build/sarm_1p2/handoff/``,
+beside those of releases 1.0.1 and 1.1, from its own layout and sign-off
+run, with the names, corners and modes of section 2. The netlists keep
+every spare and tie cell and the tie nets, the SPEF files carry the tie
+nets, and the timing models and constraints are release 1.2's own. The set
+adds the table of the spare cells, ``spares.csv``.
+
+12.1 Spare cells
+----------------
+
+Each cluster holds 17 spare cells and 7 tie cells of the kit's library, as
+given in the following table.
+
+==================  =====  =============================================
+Cell                Count  Use
+==================  =====  =============================================
+sg13g2_sdfrbpq_1    2      scan flop with reset, as every register
+sg13g2_nand2_1      3      logic
+sg13g2_nor2_1       1      logic
+sg13g2_a21oi_1      1      logic
+sg13g2_o21ai_1      1      logic
+sg13g2_a22oi_1      2      logic, or a two-way select
+sg13g2_mux2_1       1      select
+sg13g2_xor2_1       1      compare
+sg13g2_xnor2_1      1      compare
+sg13g2_inv_1        1      inverter
+sg13g2_inv_4        1      inverter for a long wire or wide fan-out
+sg13g2_buf_1        1      buffer
+sg13g2_buf_4        1      buffer for a long wire or wide fan-out
+sg13g2_tielo        6      ties the low inputs, at most 8 each
+sg13g2_tiehi        1      ties the two ``RESET_B`` pins high
+==================  =====  =============================================
+
+160 clusters stand on a checkerboard of 130 µm over the core, and of 92 µm
+over the control port and the margin unit at the west of the middle band.
+26 more stand where cells were left out of reach. Every placed cell lies
+within 150 µm (Manhattan) of a spare register, apart from 345 cells in a
+patch at x 338 to 535 µm and y 773 to 856 µm, the farthest 182.8 µm from
+one (design specification, section 13.4).
+
+``spares.csv`` lists every spare and tie cell, one a row, with the columns
+of the following table. Its first line is a comment that names the DEF that
+it was written from, and its second line holds the column names. The view
+check holds every row to the final DEF (section 2.3).
+
+=============  =============================================================
+Column         Content
+=============  =============================================================
+instance       ``spare_<cluster>_<cell>_<index>`` for a spare (for example
+               ``spare_0_nand2_1_3``), ``spare_<cluster>_tielo_<index>`` or
+               ``spare_<cluster>_tiehi_0`` for a tie
+cell           the kit's cell
+cluster        the cluster, 0 to 185
+x_um, y_um     the cell's lower-left corner in µm, from the southwest corner
+               of the bounding box
+orientation    the cell's DEF orientation
+=============  =============================================================
+
+12.2 Marks and state
+--------------------
+
+Every spare cell, tie cell and tie net carries the ``dont_touch`` mark in
+the release's database, and the prefix ``spare_`` in every view. A spare
+has no load, so a chip flow that removes cells without loads, or sizes and
+buffers tie nets, must be told to keep every cell and net named
+``spare_*``.
+
+Every input of a spare is tied low through a tie cell of its own cluster,
+apart from the spare registers' ``RESET_B``, which is tied high. Every
+output is unconnected. The spare registers' clock pins are tied low, so
+they are never clocked, their contents stay unknown, and the cells, places
+and sinks of the clock tree are release 1.1's (section 11.2). The
+spare registers are on no scan chain, and the 16 chains keep release 1.1's
+lengths of 1,295 to 1,325 flops. The chip's test generation sees the spares
+without observation and counts their faults as untestable.
+
+12.3 Metal-only changes
+-----------------------
+
+A later fix of release 1.2 may change Via1 to Via4 and the signal wires on
+Metal2 to Metal5. It never changes the base layers (wells, active, poly,
+implants and contacts), Metal1, the grid (the Metal5 straps and their via
+stacks) or any layer from TopVia1 up, so the TopMetal1 supply pins stay as
+section 4.1 gives them. Release 1.2 is not itself such a change, because
+its spare and tie cells stand where fill stood. How a fix takes its cells,
+and how a spare register joins a scan chain and a clock leaf, is given in
+the design specification, section 13.6.
+
+Such a fix leaves the abstract as it is, since its wires stay at or below
+Metal5 inside the L, which the abstract blocks apart from the pins
+(section 2.1).
+Its netlist, parasitics, timing models and constraints change, and come
+with its own sign-off run.

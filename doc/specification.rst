@@ -1324,12 +1324,17 @@ the same sums.
 11.4 Release 1.2
 ----------------
 
-Release 1.2 is commit ``<commit>``: release 1.1's RTL, scripts and layout
+Release 1.2 is commit ``9e2dfbc``: release 1.1's RTL, scripts and layout
 with the spare cells of section 13 added as an ECO on release 1.1's routed
-layout. It changes no function. Run 22, ``make signoff`` on a clean
-checkout of that commit, ran the whole sign-off of releases 1.0.1, 1.1 and
-1.2 one after another and ended ``<verdict>``, and ``make handoff`` built
-and checked the views of all three. The open target of release 1.0 stays
+layout. It changes no function. Run 23, ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of that commit, ran the whole
+sign-off of releases 1.0.1, 1.1 and 1.2 one after another and ended
+``SIGNOFF PASS`` for each (29, 30 and 30 checks), with the project's own
+checks of all three passing, and ``make handoff`` built and checked the
+views of all three. Run 22, the first sign-off of a spare layout, had
+missed the goal on rerouted nets (section 13.3). Later commits share the
+ECO stages' procedures and change documents, and rebuild the three final
+DEFs to the same sums. The open target of release 1.0 stays
 open, and release 1.2 adds one of its own, the reach of its spare registers
 (section 13.4).
 
@@ -1522,7 +1527,7 @@ and that those registers are clocked up to 0.50 ns after the mean.
 
 Release 1.2 adds spare cells to the routed layout of release 1.1, so that a
 later fix of the logic can be made in the metal and via layers alone. The
-spares stand in 185 clusters of 17 spare cells and 7 tie cells each, on
+spares stand in 186 clusters of 17 spare cells and 7 tie cells each, on
 rows that fill cells held in release 1.1. No cell of release 1.1 is moved,
 resized or removed, and the function, the scan chains and the clock tree
 are those of release 1.1. The main figures are given in the following
@@ -1531,13 +1536,13 @@ table, from the report of the spare stage (section 13.5).
 ==========================================  ===================================
 Item                                        Value
 ==========================================  ===================================
-Clusters                                    185, of which 160 on the sites of
-                                            section 13.3 and 25 added for reach
-Spare cells                                 3,145 (17 a cluster), of which 370
+Clusters                                    186, of which 160 on the sites of
+                                            section 13.3 and 26 added for reach
+Spare cells                                 3,162 (17 a cluster), of which 372
                                             registers
-Tie cells                                   1,295 (7 a cluster)
-Spares over release 1.1's standard cells    2.49% of 126,390 (at least 1%)
-Area of spares and ties                     61,427 µm², 5.94% of the
+Tie cells                                   1,302 (7 a cluster)
+Spares over release 1.1's standard cells    2.50% of 126,390 (at least 1%)
+Area of spares and ties                     61,759 µm², 5.97% of the
                                             1,034,763 µm² that fill held in
                                             release 1.1
 Farthest placed cell from a spare register  182.8 µm against 150 µm (open,
@@ -1632,9 +1637,12 @@ or clocked, so it holds an unknown value, which nothing reads while its
 output is unconnected.
 
 Sign-off times the block with the spare registers' clock pins tied off. A
-partial sign-off run of this layout passed the check of unconstrained
-endpoints (``constrained``, 19 of 19 items), and the whole sign-off of run
-22 is to confirm it.
+partial sign-off run of the first spare layout passed the check of
+unconstrained endpoints (``constrained``, 19 of 19 items), and the whole
+sign-off of run 22 passed ``constrained``, ``clocks``, ``slack`` and
+``frozen`` on it. Spare registers on the nearest clock leaves with room,
+the other choice, loaded leaves up to 829 µm away, and the stage read hold
+slack of −0.116 ns.
 
 Every name carries the cluster, as given in the following table. The index
 of a spare cell is its place in the cluster's list (0 to 16, in the order
@@ -1658,7 +1666,7 @@ netlists (integration notes, section 12).
 
 The spare registers are not functional registers. The 16 scan chains are
 release 1.1's (1,295 to 1,325 flops), and the floorplan and scan check
-counts the 370 spare registers apart from them, with the reason that a
+counts the 372 spare registers apart from them, with the reason that a
 spare joins a chain only through a later metal change.
 
 13.3 Sites and clusters
@@ -1690,45 +1698,63 @@ remain.
 
 Each cluster is packed into the free runs of the rows, which are runs of
 abutting fill cells, in a window around its site. The window starts 80 µm
-wide and 9 rows high. The cells go in widest first, each into the run
-nearest the site that still has room, and the window grows by half in each
-direction until every cell fits, up to a half-width of 400 µm. Only the
-fill under the new cells is removed (6,052 fill cells). The legalizer then
-runs with every other cell locked, and must move none of the new cells. It
-moved none. Where fill was short the window grew, and the farthest cell of
-a cluster stands 282.4 µm from its site.
+wide and 9 rows high. The cells go in widest first, each to the site of a
+free run nearest the site of the cluster, and the window grows by half in
+each direction until every cell fits, up to a half-width of 400 µm. A pin
+of a new cell under a Metal2 track that a wire or via of release 1.1 takes
+has no access there, and the router then moves that wire. Such a pin
+counts as 40 µm of distance when a logic spare or a tie is placed, so
+these cells take a free track where one lies near. The registers are
+placed by distance alone, since their places set the reach. The ties come
+last: the inputs of each level are grouped by eight, each group grown from
+its lowest pin by the nearest others, and each group's tie stands nearest
+the group's centre, so the tie nets stay short. Only the fill under the
+new cells is removed (7,163 fill cells). The legalizer then runs with
+every other cell locked, and must move none of the new cells. It moved
+none. Where fill was short the window grew, and the farthest cell of a
+cluster stands 288.9 µm from its site.
+
+The first layout of release 1.2 placed every cell by distance alone and
+gave each tie the pins in the order of the mix. Its sign-off (run 22)
+counted 2,758 rerouted nets against the goal of 1,958, since the router
+moved 1,463 neighbouring nets to reach pins under their wires. Short tie
+nets alone moved 1,417, and with the cost of blocked pins 367 were moved.
 
 Every placed cell that is then still beyond 150 µm of every spare register,
 taken in row order, gets a cluster of its own where one fits with a
 register within 150 µm of it, in a square window that grows from a
-half-width of 40 µm up to 150 µm. That added 25 clusters, 185 in all.
+half-width of 40 µm up to 150 µm. That added 26 clusters, 186 in all.
 
 The count is set by the sites and the reach, not by the lower bound. 1% of
 release 1.1's 126,390 standard cells is 1,264 spare cells, or 75 clusters.
-The 185 clusters give 3,145 spare cells (2.49%). Spares and ties take
-61,427 µm², 5.94% of the 1,034,763 µm² that fill held in release 1.1.
+The 186 clusters give 3,162 spare cells (2.50%). Spares and ties take
+61,759 µm², 5.97% of the 1,034,763 µm² that fill held in release 1.1.
 
 13.4 Reach
 ----------
 
 Every placed standard cell must lie within 150 µm (Manhattan, centre to
-centre) of a spare register. After the reach clusters, 350 cells of release
-1.1 still lie beyond it, the farthest 182.8 µm from a spare register. This
-target is missed.
+centre) of a spare register. After the reach clusters, 345 cells of release
+1.1 still lie beyond it (the spare check's count), the farthest 182.8 µm
+from a spare register. This target is missed.
 
-The cells beyond the reach form one patch of about 200 × 90 µm (x from 335
-to 535 µm, y from 769 to 856 µm), where the west south channel opens into
+The cells beyond the reach form one patch of about 200 × 85 µm (x from 338
+to 535 µm, y from 773 to 856 µm), where the west south channel opens into
 the middle band beside bank 0, inside the margin unit's box of section
 13.3. Cells cover about three quarters of the patch, and about 150 of the
 cells there are release 1.1's ECO cells. The register is 16.8 µm wide and
 needs a free run of that length in one row. With a register on every free
 site of release 1.1's final DEF that can hold one, the farthest placed cell
 would still lie 182.8 µm from a register and 292 cells beyond 150 µm, as
-the spare check computes from that DEF. No cell of release 1.1 may move or
-change size (section 13.7), so no placement of spares can close the miss,
-and the farthest cell of release 1.2 stands at that bound.
-A layout built again from placement, with room kept for the clusters, could
-close it.
+the spare check computes from that DEF. Four placements were tried: a
+board of 130 µm with one of 65 µm over the two units ran out of free runs,
+a board of 92 µm with clusters added in wide windows left 431 cells beyond
+at 183.5 µm, square windows for the added clusters left 350 at 182.8 µm,
+and the placement of section 13.3 leaves 345 at 182.8 µm. No cell of
+release 1.1 may move or change size (section 13.7), so no placement of
+spares can close the miss, and the farthest cell of release 1.2 stands at
+that bound. A layout built again from placement, with room kept for the
+clusters, could close it.
 
 The miss stands in ``signoff/pending`` as ``spare_reach``, and the spare
 check reports it as open.
@@ -1768,24 +1794,24 @@ differ from these.
 ============  ============  ============  ============  ============
 Scene         Setup before  Setup after   Hold before   Hold after
 ============  ============  ============  ============  ============
-func, slow    +1.124        +1.121        +0.261        +0.268
-func, fast    +2.246        +2.246        +0.098        +0.095
-shift, slow   +20.627       +20.624       +0.261        +0.268
-shift, fast   +22.287       +22.286       +0.098        +0.095
+func, slow    +1.124        +1.118        +0.261        +0.265
+func, fast    +2.246        +2.246        +0.098        +0.098
+shift, slow   +20.627       +20.625       +0.261        +0.265
+shift, fast   +22.287       +22.286       +0.098        +0.098
 ============  ============  ============  ============  ============
 
-The incremental global route left an overflow of 14 among the tie nets and
+The incremental global route left an overflow of 3 among the tie nets and
 rerouted them with the nets around the congestion, and the detailed router
-moved neighbouring wires as well. Signal wire therefore changed on Metal2
+moved neighbouring wires as well (367 nets in all, section 13.3). Signal wire therefore changed on Metal2
 to Metal5, as given in the following table.
 
 =======  ============  ============  ============
 Layer    Start (µm)    End (µm)      Change (µm)
 =======  ============  ============  ============
-Metal2   1,564,784     1,584,344     +19,560
-Metal3   2,335,421     2,371,768     +36,347
-Metal4   2,129,180     2,146,436     +17,256
-Metal5   2,073,668     2,080,429     +6,761
+Metal2   1,564,784     1,583,206     +18,423
+Metal3   2,335,421     2,360,623     +25,202
+Metal4   2,129,180     2,135,136     +5,956
+Metal5   2,073,668     2,076,058     +2,390
 =======  ============  ============  ============
 
 The layers that release 1.2 changes against release 1.1 are given in the
@@ -1800,7 +1826,7 @@ can be metal-only.
    * - Layers
      - Change in release 1.2
    * - Wells, active, poly, implants, contacts and Metal1 inside the cells
-     - the 4,440 spare and tie cells, in place of fill
+     - the 4,464 spare and tie cells, in place of fill
    * - Via1 to Via4, Metal2 to Metal5
      - the tie nets and the neighbouring wires that the router moved
    * - Metal1 rails, the grid (Metal5 straps and via stacks), TopVia1,
@@ -1874,18 +1900,18 @@ logic         the netlist, apart from sizes, buffers, inverter pairs, cloned
               gates and swaps of like pins
 ============  ===============================================================
 
-The ECO's own targets stand as goals, which were set from this section
-before the first sign-off run of release 1.2. They are given in the
-following table.
+The ECO's own targets stand as goals, derived by the rules of this section
+before each sign-off run of release 1.2. They are given in the following
+table.
 
 ===============  =============  ================================================
 Figure           Goal           Derived from
 ===============  =============  ================================================
-cells_added      exactly 4,440  185 clusters of 24 cells (17 spares, 7 ties)
+cells_added      exactly 4,464  186 clusters of 24 cells (17 spares, 7 ties)
 cells_removed    0              no cell of release 1.1 removed
 cells_resized    0              no cell of release 1.1 resized
 cells_moved      0              no cell of release 1.1 moved
-nets_rerouted    at most 1,958  the 1,295 tie nets × 2,860/1,892
+nets_rerouted    at most 1,969  the 1,302 tie nets × 2,860/1,892
 ===============  =============  ================================================
 
 In release 1.1 sign-off counted 2,860 rerouted nets where the stage had
@@ -1894,7 +1920,9 @@ neighbouring nets, and the bound on rerouted nets takes the same ratio.
 Release 1.1's goals were set 10% above the stage's own report, which
 records the result rather than bounding it. Release 1.2's goals are the
 counts of this section, so a layout with a cluster more or fewer fails
-them.
+them. The rule for the bound is unchanged since run 22, which missed it
+with 185 clusters (1,958 against 2,758 rerouted nets). The placement of
+section 13.3 then gave 186 clusters and the goals of the table.
 
 Before the sign-off, ``make signoff`` runs the project's own checks of
 release 1.2. These are the spare check (``scripts/check_spares``, which

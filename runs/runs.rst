@@ -30,6 +30,8 @@ Run   Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Ar
 19    70d2704  DRC           --        --        --         --         0      6.39 mm²   extra rules clean
 20    1b97fe7  sign-off      +0.890    0         +0.082     1          0      6.39 mm²   release 1.0.1
 21    c0754a0  sign-off      +0.996    0         +0.082     1          0      6.39 mm²   release 1.1 (ECO)
+22    --       sign-off      +0.984    0         +0.082     1          0      6.39 mm²   spare goal missed
+23    9e2dfbc  sign-off      +0.983    0         +0.082     1          0      6.39 mm²   release 1.2 (ECO)
 ====  =======  ============  ========  ========  =========  =========  =====  =========  ================
 
 Runs 1 to 13 are of eight lanes and runs 14 on of four. Run 1's and run
@@ -40,6 +42,9 @@ the vertical layers in global routing, and runs 7 to 10 are recorded
 together, as are runs 11 and 12, which signed off the database of run 10. Runs 16 to 18
 and 20 rebuilt run 15's layout from clean checkouts, to the same final DEF,
 which run 19 checked against the kit's extra DRC rules. Run 21 rebuilt it
-again and gives, in its row, release 1.1's figures: an ECO on that layout. Overflow is in tracks over the global router's reserve. Areas are
+again and gives, in its row, release 1.1's figures: an ECO on that layout. Run 22
+signed off release 1.2's first spare layout, built from a working tree
+before commit ``9e2dfbc`` and never committed, and run 23 rebuilt all three releases from a clean
+checkout; their rows give release 1.2's figures. Overflow is in tracks over the global router's reserve. Areas are
 the L's, SRAMs included, except those of runs 1 and 14, which are the
 synthesized cell area.

@@ -1,187 +1,124 @@
 # sarm: time-averaged and local SAR supervisor
 
 `sarm` is the SAR supervisor of an MRI parallel-transmit safety chip. It takes
-one vector of eight forward-wave channels per microsecond, keeps exact sums of
-the 64 outer-product terms over the last interval, 10 s and 6 min in eight
-SEC-DED-protected history banks, evaluates 128 VOPs against those sums once
-per interval in four multiply-accumulate lanes, and drives four trip flags
-and a margin stream toward the interlock. It is one flat level, hardened in
-IHP SG13G2 at 114 MHz with ten 1024x64 SRAMs, on an L-shaped outline whose
-northeast corner is left to the coupler receiver.
+eight forward-wave channels per microsecond, keeps exact sums of the 64
+outer-product terms over the last interval, 10 s and 6 min in eight
+SEC-DED-protected history banks, evaluates 128 VOPs against them once per
+interval in four lanes, and sends trip flags and margins to the interlock.
+It is one flat level in IHP SG13G2 at 114 MHz with ten 1024x64 SRAMs, on an
+L-shaped outline with a notch for the coupler receiver.
 
-![Floorplan of sarm](runs/sarm_layout.png)
+![Release 1.2 with its ECO cells and spare cells marked](runs/sarm_spares_layout.png)
 
-The picture is the final layout of run 15 (commit `5b70e17`), which run 16
-rebuilt to the same DEF, drawn by `make picture`. The ten SRAMs are light
-green and the notch dark purple, and the signal pins are black marks on the
-west edge, the south edge and the notch's two faces. The standard cells are
-coloured by unit: operand store orange, bank engines blue, lanes red,
-outer-product unit purple, margin unit teal, coefficient control and pass
-sequencer yellow, control port green, and unnamed logic grey.
+Release 1.2's final layout (`make picture-1p2`), cells coloured by unit,
+release 1.1's ECO cells in magenta and spare cells as the legend gives.
 
-![Release 1.1 with the ECO's cells marked](runs/sarm_eco_layout.png)
+## Releases
 
-The second picture is release 1.1's final layout from run 21 (commit
-`c0754a0`), drawn by `make picture-1p1`, with the 1,103 cells that the ECO
-added marked in magenta. They lie in the control port and the margin unit.
+The releases are given in the following table, and their history in the
+design specification, section 11.
 
-## Status
+| Release | Commit | Sign-off run | Verdict | Adds |
+|---|---|---|---|---|
+| 1.0 | `bdef9f1` | 17 | SIGNOFF PASS | four lanes on the frozen outline |
+| 1.0.1 | `1b97fe7` | 20 | SIGNOFF PASS | outline goal, stand-alone hand-off constraints |
+| 1.1 | `c0754a0` | 21 | SIGNOFF PASS | trip record, an ECO on release 1.0 |
+| 1.2 | `9e2dfbc` | 23 | SIGNOFF PASS | spare cells, an ECO on release 1.1 |
 
-Release 1.1 is declared: commit `c0754a0`, signed off by run 21 (`make
-signoff SIGNOFF_ARGS=--record` on a clean checkout of that commit), which
-ended `SIGNOFF PASS` for release 1.1 with 30 checks passed, `frozen` among
-them, and `SIGNOFF PASS` for release 1.0.1 with 29 in the same run, with
-the project's own checks of both passing; `make handoff` then built and
-checked the views of both. Release 1.1 adds the trip record (`TRIP_RECORD`
-and `TRIP_FIRST`, interface specification, section 8), taken in as an ECO
-on the routed layout of release 1.0: patches in `eco/` change a copy of the
-sources, and a scripted stage copies the changed cones into the routed
-database, places only the new cells, joins the 99 new registers to the
-clock tree and scan chains and routes the changed nets again (design
-specification, section 12). Sign-off holds it to release 1.0's ports, pins,
-outline, placement and clock tree, with only the ECO's cells excepted.
-Later commits move procedures that the flow's scripts share and change
-documents; they rebuild both final DEFs to the same sums.
+## Targets
 
-Release 1.0.1 is declared: commit `1b97fe7`, signed off by run 20 (`make
-signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit), which
-ended `SIGNOFF PASS` with 30 checks passed under the release bars, the
-outline goal `die_area_um2` among them, with the project's own checks
-passing; `make handoff` then built the views from the same database and
-their check passed. It keeps the layout of release 1.0 (the same final DEF)
-and adds three things: the outline fixed at the RTL freeze as a locked goal
-(at most 7,985,600 µm², met exactly), hand-off constraints for each mode and
-corner that load with the netlist alone (integration notes, sections 2 and
-6), and one run of the kit's extra DRC rules on the release layout, which
-found no marker (run 19: 862 rules in 69 minutes). The GDS is now written
-without time stamps, so that a rebuild gives the same file.
+Targets against results are given in the following table, from run 16
+(`69d4be5`) for releases 1.0 and 1.0.1 unless another run is named, run 21 for
+release 1.1 and run 23 for release 1.2.
 
-Release 1.0 was the design of commit `bdef9f1`, signed off by run 17. One
-target of the specification that the sign-off command does not measure is
-not met in either release, and is given below.
+| Target | Required | 1.0, 1.0.1 | 1.1 | 1.2 |
+|---|---|---|---|---|
+| Setup, slow corner, 5% OCV | ≥ 0 at 8.771 ns | +0.890 ns | +0.996 ns | +0.983 ns |
+| Hold, slow and fast corners | ≥ 0 | +0.082 ns | +0.082 ns | +0.082 ns |
+| Running-sum loop, one cycle | ≥ 0 | +1.776 ns | +1.776 ns | +1.775 ns |
+| Lane accumulator loop, one cycle | ≥ 0 | +1.222 ns | +1.222 ns | +1.218 ns |
+| Port budgets, port skew | SDC, skew limit | 36 of 36, 0.230 ns | met, 0.226 ns | met, 0.225 ns |
+| Slew, capacitance, fanout | Liberty, SDC | 19 of 19 | pass | pass |
+| Pass spacing (cycles) | ≤ 2,048 | 2,048 | 2,048 | 2,048 |
+| Trip latency (cycles) | ≤ 2,084 | 2,076 | 2,076 | 2,076 |
+| Cells synthesized | about 105,000 | 99,544 (run 14) | 99,661 | 99,661 (release 1.1's netlist) |
+| ECO (`frozen`, goals) | specification, 12.3 and 13.7 | -- | 1,103 added, 468 removed, none moved, 2,860 nets | 4,464 added, none removed or moved, 1,669 nets |
+| Spare cells | ≥ 1%, 150 µm reach | -- | -- | 2.50%, 182.8 µm (open) |
+| Utilization entering placement | 62% | 61.2% | -- | -- |
+| Outline | 1.3:1, notch 1/5, ≤ 7 mm² | 3,220 × 2,480 µm, 20.0%, 6.39 mm² | unchanged | unchanged |
+| Outline goal (`die_area_um2`) | ≤ 7,985,600 µm² | met (run 20) | met | met |
+| Scan chains | 16 within 5% | 1,295 to 1,296 | 1,295 to 1,325 | 1,295 to 1,325, 372 spare registers apart |
+| Global-route overflow | none | 1 track (open) | 1 track | 1 track |
+| Router violations | 0 | 0 | 0 | 0 |
+| Static IR drop | ≤ 3% | 0.032% (lower bound) | 0.032% | 0.032% |
+| DRC, LVS | clean | clean, no density rules | clean | clean |
+| DRC, extra rules | clean | 862 rules clean (run 19) | not run | not run |
+| Power, workload run | none set | 30.3 mW | 30.65 mW | 30.66 mW |
+| Clock pin slew, typical | ≤ 150 ps | 68.6 ps | 100.0 ps | 100.0 ps |
+| Mutants | 26 of 30, 14 of 20 | 27, 18 (run 17: 17) | 27, 17 | 27, 18 |
+| Coverage, lines, branches | 90% | 98.6%, 96.5% | 98.6%, 96.6% | 98.6%, 96.6% |
+| Gate-level simulation | every run, 4 starts | 24 of 24 | pass | pass |
+| Hand-off views | no mismatch | 27 files (run 20) | 27 files | 27 files and the spare table |
 
-The whole sign-off passes at four lanes. Run 16 (`make signoff` on a clean
-checkout of commit `69d4be5`) ends `SIGNOFF PASS` with 29 checks passed, and
-the project's own checks (floorplan and scan targets, four-state reset,
-scan flush, equivalence proof and loop report) pass on the same database.
-The hand-off views build from it with `make handoff`, and their check
-passes. One target that the sign-off command does not measure is not met:
-global routing ends 1 track over its reserve on one gcell edge before
-detailed routing, on Metal5 over bank 1's SRAM, where the supply via stacks
-leave three tracks. A wider bank channel, a split of the sample pins
-between the notch's faces and a blockage at the notch's inner corner took
-it from 5 tracks to 1, and five changes to global routing alone did not
-remove it (run 15). It stands in `signoff/pending` with its figure and
-cause, and the detailed route is clean.
+## Open items
 
-Runs 1 to 13 were of eight lanes. The design was brought to four lanes
-(run 14), the number that the first synthesis put nearest the planned size,
-and laid out on a new outline (run 15).
+Every release ends `SIGNOFF PASS`. Two targets of the specification that
+the sign-off command does not measure are missed, and stand in
+`signoff/pending` with their figures and causes.
 
-RTL freeze is declared at commit `c50d29a` (design specification, section
-10), which made four lanes the default. The outline is fixed with it: a
-bounding box of 3,220 × 2,480 µm (`die_area_um2` 7,985,600) less a notch of
-1,320 × 1,210 µm from (1,900, 1,270), which leaves an L of 6,388,400 µm²
-(6.39 mm²). After the freeze an RTL change needs a reason from a report, a
-review or a failing test.
+- Global routing ends 1 track over its reserve on Metal5 over bank 1
+  (design specification, section 11).
+- 345 cells lie beyond the 150 µm reach of a spare register, the farthest at
+  182.8 µm, since no free row near them holds the register and no cell of
+  release 1.1 may move (design specification, section 13.4).
 
-Targets against measured results are given in the following table, each
-with the run and commit that measured it. Runs 17, 20 and 21 gave the same
-figures for release 1.0 and 1.0.1 on the same layout. Where release 1.1
-differs, its figure follows in the row marked 1.1. The runs are recorded in `runs/`.
-
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 8.771 ns | setup slack +0.890 ns (sign-off `slack`) | 16, `69d4be5` |
-| Core clock, release 1.1 | 8.771 ns | setup slack +0.996 ns | 21, `c0754a0` |
-| Hold, slow and fast corners | ≥ 0 | +0.082 ns (sign-off `slack`; release 1.1 the same) | 16, `69d4be5`; 21, `c0754a0` |
-| Running-sum loop, one cycle, no exception | slack ≥ 0 | +1.776 ns at the slow corner (`make loops`; release 1.1 the same) | 16, `69d4be5`; 21, `c0754a0` |
-| Lane accumulator loop, one cycle, no exception | slack ≥ 0 | +1.222 ns at the slow corner (`make loops`; release 1.1 the same) | 16, `69d4be5`; 21, `c0754a0` |
-| Port budgets and skew at port registers | SDC budgets, sign-off skew limit | all 36 slack items; port skew 0.230 ns on `clk` | 16, `69d4be5` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass (sign-off `electrical`) | 16, `69d4be5` |
-| Pass spacing (`bench_vop_cycles`) | ≤ 2,048 cycles | 2,048 | 16, `69d4be5` |
-| Trip latency (`bench_trip_latency_cycles`) | ≤ 2,084 cycles | 2,076 | 16, `69d4be5` |
-| Cells | about 105,000 (plan) | 99,544 synthesized (131,566 at 8 lanes) | 14, `c50d29a` |
-| Cells, release 1.1 | none set | 99,661 synthesized (sign-off count; 99,534 for 1.0) | 21, `c0754a0` |
-| ECO, release 1.1 (sign-off `frozen`, goals) | no start cell moved or resized; ≤ 1,215 added, ≤ 515 removed, ≤ 3,150 nets | 0 moved, 0 resized, 1,103 added, 468 removed, 2,860 nets rerouted | 21, `c0754a0` |
-| Utilization entering placement (L less SRAMs and halos) | 62% | 61.2% | 16, `69d4be5` |
-| Outline, L area | 1.3:1 box, notch a fifth, ≤ 7 mm² | 3,220 × 2,480 µm, 20.0% notch, 6.39 mm² | 16, `69d4be5` |
-| Outline goal (`die_area_um2`) | ≤ 7,985,600 µm² | 7,985,600 µm² (sign-off `goals`) | 20, `1b97fe7` |
-| Scan chains | 16 within 5% | 16 of 1,295 to 1,296 flops | 16, `69d4be5` |
-| Scan chains, release 1.1 | 16 within 5% | 16 of 1,295 to 1,325 flops (2.3%) | 21, `c0754a0` |
-| Global-route overflow before detailed routing | none | 1 track on 1 edge (open) | 16, `69d4be5` |
-| Router violations | 0 | 0 | 16, `69d4be5` |
-| Static IR drop | ≤ 3% per rail | 0.032%, fed over every TopMetal1 pin (a lower bound) | 16, `69d4be5` |
-| DRC, LVS | clean, no waiver | 0 markers, clean (density rules not run) | 16, `69d4be5` |
-| DRC with the kit's extra rules | clean | 0 markers, 862 rules | 19, `70d2704` |
-| Power, workload run | none set | 30.3 mW (typical corner); release 1.1 30.65 mW | 16, `69d4be5`; 21, `c0754a0` |
-| Clock pin slew, typical corner | ≤ 150 ps | 68.6 ps; release 1.1 100.0 ps | 21, `c0754a0` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (run 17: 27 of 30, 17 of 20) | 16, `69d4be5` |
-| Mutants, release 1.1 | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 21, `c0754a0` |
-| Coverage | 90% lines and branches | 98.6% lines, 96.5% branches (release 1.1: 98.6%, 96.6%) | 16, `69d4be5`; 21, `c0754a0` |
-| Gate-level simulation | every run, four starts | 24 of 24 items pass | 16, `69d4be5` |
-| Hand-off views consistent | no mismatch | 359 signal pins, 27 files, no miss, constraints loaded by the timer (both releases in run 21) | 20, `1b97fe7`; 21, `c0754a0` |
-
-The mutants that survive, and why no port shows them, are given in the
-design specification, section 9.3. Its sections 8 and 9 and the integration
-notes, section 10, give the other weaknesses: the IR drop is a lower bound,
-the RTL check rests the lane accumulators on random cycles, the
-equivalence proof frees the registers because of the lockup latches, the
-bank's forwarding from the older write in flight is never used by the
-sequencer's programs, the placement's repair rebuilds the `scan_en` tree
-with its own buffers, and the density rules are not run. Release 1.1 adds
-its own (design specification, section 12.4): the bench sees
-`TRIP_FIRST` bits [31:16] only as zero, since the wrap of the frame's
-16-bit number lies beyond its time budget, and it cannot tell a design
-whose every access comes one cycle late from a correct one.
+Weaknesses stay as the design specification (sections 9.3, 9.4, 12.4) and
+the integration notes (section 10) give them. The bench sees `TRIP_FIRST`
+bits [31:16] only as zero and misses an access one cycle late, the IR drop is
+a lower bound, the RTL check simulates the lane accumulators, the equivalence
+proof frees the registers, the bank's older forwarding is unused, repair
+rebuilds the `scan_en` tree, density rules are not run, and the surviving
+mutants show at no port.
 
 ## Test command
 
     make ci
 
-`make ci` runs the sign-off command's function checks (lock, design, bench,
-coverage and mutants), the four-state reset check, the layout flow at full
-size through detailed routing, the ECO stage and the GDS, the proof that the
-final netlist equals the RTL, the early sign-off of the placed design, the
-project's floorplan and scan check, the sign-off layout checks of the
-routed design (macros, grid, routing, slack), and release 1.1's ECO stage
-with the scan flush and the proof that its final netlist equals the
-patched RTL. It ends on a line that counts the steps passed and failed: on
-a clean checkout of commit `3ffc69b` it ended `ci: 9 passed, 0 failed` in
-32 minutes at eight threads, and rebuilt both releases' final DEFs to the
-sums of run 21.
+`make ci` runs the function checks of sign-off, the four-state reset check,
+the layout flow through detailed routing and the GDS, the equivalence proof,
+the early sign-off, the floorplan and scan check, the layout checks of the
+routed design, release 1.1's ECO with its scan flush and proof, and release
+1.2's spare stage with the spare check. Its last line counts the steps
+passed and failed, and a miss in `signoff/pending` counts as open. On a
+clean checkout of commit `095a73a` with an empty HOME it ended `ci: 10
+passed, 0 failed` in 33 minutes at eight threads, and rebuilt the final
+DEFs of the three releases to the sums of run 23.
 
-`make signoff` builds the GDS of both releases, runs the project's own
-checks of each (floorplan and scan targets, four-state reset, scan flush
-through every chain, the equivalence proof and the loop slack report, and
-for release 1.1 the list of the ECO's cells) and then the whole sign-off of
-release 1.0.1 (`signoff/sarm.toml`) and of release 1.1
-(`signoff/sarm_1p1.toml`); `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`. `make handoff` builds the hand-off views of both from
-their signed-off layouts and sign-off runs, and holds each set together
-(integration notes, sections 2 and 11). From a clean checkout it runs all
-of that first (run 21, 77 minutes at eight threads). The kit's extra DRC
-rules run with `signoff run signoff/sarm_extra.toml --only drc` (run 19).
+`make signoff` builds the three releases and runs the project's own checks
+and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,
+`sarm_1p2.toml`), one after another (run 23: 143 minutes from a clean
+checkout, `SIGNOFF_ARGS=--record` renewing `runs/signoff.csv`). `make
+handoff` then builds and checks the views of each (integration notes,
+sections 2, 11 and 12).
 
 ## Layout
 
 | Path | Contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module per file |
-| `model/`, `tb/` | reference model and self-checking testbench |
-| `eco/` | patches of release 1.1 to the RTL, model and testbench |
-| `tests/` | the four-state reset and scan flush testbenches |
-| `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | layout scripts by stage, ECO and hand-off views included, and their settings (`flow/config.mk`) |
-| `scripts/` | the floorplan and scan check, the scan flush simulation, the hand-off view check |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review and integration notes |
+| `rtl/`, `model/`, `tb/` | RTL, reference model and testbench |
+| `eco/` | patches of release 1.1 |
+| `tests/` | four-state reset and scan flush testbenches |
+| `constraints/` | SDC of both modes |
+| `flow/` | layout, ECO and hand-off scripts, and their settings |
+| `scripts/` | floorplan, spare and view checks, scan flush |
+| `signoff/` | sign-off settings, limits, pending list |
+| `doc/` | specifications, design review, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script and versions |
 
 ## Tools
 
-The project needs the `signoff` command (the sign-off of record), a synthesis
-tool, a placer and router, a simulator and an equivalence checker, Verilator,
-OpenROAD, OpenSTA, Yosys and KLayout, with the IHP SG13G2 PDK in `$PDK_ROOT`. Which
-tool runs each step, and their versions, are given in `tools/README.rst`.
+The project needs the `signoff` command, Verilator, OpenROAD, OpenSTA, Yosys,
+KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`, and the synthesis, layout,
+simulation and equivalence tools that `tools/README.rst` lists with their
+versions and steps.

@@ -180,7 +180,9 @@ response, and has no effect, in the cases below:
 - a write of a value outside the range of its register (section 4.3);
 - a write to CTRL that the rules of section 4.2 refuse;
 - while the core domain is in reset or runs an initialization sweep, and
-  when the core domain enters reset during the access.
+  when the core domain enters reset during the access;
+- a write to any address but TRIP_RECORD while CTRL.lock is 1 (release
+  1.2.1, section 9).
 
 The register map is given in the following table. Reserved bits read as zero
 and ignore writes.
@@ -188,9 +190,11 @@ and ignore writes.
 ===============  ==================  ======  ==========================================
 Address          Name                Access  Content
 ===============  ==================  ======  ==========================================
-0x0000           CTRL                RW      [0] enable, [1] coef_valid, [2] reinit
+0x0000           CTRL                RW      [0] enable, [1] coef_valid, [2] reinit,
+                                             [3] lock (release 1.2.1, section 9)
 0x0004           STATUS              RO      [0] enabled, [2] coef_valid, [3] fault,
-                                             [4] supervising, [5] pass_active
+                                             [4] supervising, [5] pass_active,
+                                             [6] locked (release 1.2.1)
 0x0008           SHIFT               RW      [5:0] sh10, [13:8] sh6, [21:16] shi
 0x000C           KFACTOR             RW      [14:0] K
 0x0010           INTERVAL_LEN        RW      N_I
@@ -215,7 +219,9 @@ Address          Name                Access  Content
 
 The reset values are zero, except the lengths, which reset to the production
 values of section 4.3. Release 1.0 has no TRIP_RECORD or TRIP_FIRST: both
-addresses are unmapped there and answer with ERROR.
+addresses are unmapped there and answer with ERROR. Releases before 1.2.1
+have no lock: CTRL[3] ignores writes there, and CTRL[3] and STATUS[6] read
+as zero.
 
 4.2 Control and status
 ----------------------
@@ -441,3 +447,89 @@ a clear of a bit that is 0                   no effect, OKAY
 In each case "cycle" is the ``clk`` cycle in which the core performs the
 access. A write to TRIP_RECORD clears the bits named in it from that cycle
 on; a set in that cycle is applied after the clear.
+
+9 Configuration lock
+====================
+
+Release 1.2.1 adds a lock, so that a fault of the host software cannot
+change what the block supervises against once it has been configured and
+enabled. Releases 1.0 to 1.2 lack it.
+
+9.1 Register
+------------
+
+``lock`` is bit [3] of CTRL. Writing 1 to it sets it, and writing 0 has no
+effect, so no write clears it. Only a core reset clears it. It lives in the
+core domain, so a fabric reset leaves it as it is, and an initialization
+sweep does not change it. It reads back in CTRL[3] and in STATUS[6]
+(``locked``).
+
+The write that sets ``lock`` is a write to CTRL and obeys the rules of
+section 4.2. When they refuse it, it gets ERROR and ``lock`` stays 0. When
+they accept it, its other bits take effect in the same write, so software
+can set ``enable``, ``coef_valid`` and ``lock`` with one write (0x0000000B),
+and a write of ``reinit`` with ``lock`` and ``enable`` 0 starts a sweep and
+sets ``lock``. ``lock`` is 1 from the ``clk`` cycle in which the core
+performs the write.
+
+9.2 Refused writes
+------------------
+
+While ``lock`` is 1, every write gets the two-cycle ERROR response and has
+no effect, with one exception: a write to TRIP_RECORD clears its bits and
+gets OKAY, as in section 8. Reads are answered as before. The refused writes
+are listed in the following table.
+
+======================================  ==========================================
+Write                                   What stays as it was
+======================================  ==========================================
+CTRL, any value                         ``enable``, ``coef_valid``, ``lock``; no
+                                        sweep starts
+SHIFT, KFACTOR                          shifts and K
+INTERVAL_LEN to RING6_LEN               the lengths that the next sweep loads
+ECC_INJECT                              the injection setting and ``armed``
+CLASS0 to CLASS3, LIMIT_LO, LIMIT_HI    classes and limits
+COEF                                    the coefficient; nothing enters the write
+                                        buffer
+read-only or unmapped address           unchanged, ERROR as in section 4.1
+======================================  ==========================================
+
+``enable``, ``coef_valid`` and ``reinit`` therefore cannot change until the
+next core reset. A latched ``fault`` is then cleared only by a core reset,
+since the sweep that CTRL.reinit would start is refused. An injection that
+was armed before the lock stays armed and is performed by its bank's next
+write, since that needs no access.
+
+9.3 Resets
+----------
+
+- A core reset clears ``lock``. Accesses during the reset and the sweep that
+  follows get ERROR (section 6), and an access in the first cycle after the
+  core's reset and sweep end reads ``lock`` as 0 and may set it again.
+- A fabric reset alone leaves ``lock`` set, and a write in the first cycle
+  after its release is refused with ERROR.
+
+9.4 Ordering
+------------
+
+Where the lock meets other traffic on one resource, the outcome is given in
+the following table. "Performed" is meant in the ``clk`` cycle in which the
+core performs the access, as in section 8.3.
+
+===========================================  ==========================================
+Case                                         Outcome
+===========================================  ==========================================
+a coefficient write posted before the        performed: the buffered word is written
+locking write                                to the SRAM between two passes
+an access that the port takes after the      performed after the lock: a write gets
+locking write                                ERROR, a read its data
+a write of ``lock`` that section 4.2         ERROR, ``lock`` stays 0, no bit changes
+refuses
+a core reset during the locking write        ERROR or OKAY, either order; ``lock`` is
+                                             0 after the reset
+a fabric reset during the locking write      performed whole or not at all (section
+                                             6); a later read shows which
+a frame sets a TRIP_RECORD bit in the cycle  as section 8.3; the lock does not change
+of a clear under the lock                    the record's ordering
+===========================================  ==========================================
+

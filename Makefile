@@ -98,6 +98,9 @@ include flow/eco_1p1.mk
 # Release 1.2: spare cells on release 1.1's routed layout
 include flow/eco_1p2.mk
 
+# Release 1.2.1: the configuration lock on release 1.2's spare cells
+include flow/eco_1p2p1.mk
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
@@ -241,7 +244,7 @@ views: $(VIEWS)
 clock-report: $(HANDOFF_DIR)/clock_report.txt
 
 # The views of every release, each held to itself by the view check
-handoff: handoff-views handoff-$(ECO_NAME) handoff-$(SPARE_NAME)
+handoff: handoff-views handoff-$(ECO_NAME) handoff-$(SPARE_NAME) handoff-$(LOCK_NAME)
 
 # Release 1.1's views come from the ECO's layout and its own sign-off run,
 # through the same rules; the ECO's final database is built already.
@@ -342,14 +345,15 @@ scan-flush: $(BUILD_DIR)/final/$(DB)
 
 # The GDS and hand-off views, the project's own checks and the loop slack
 # report, then the whole sign-off of each release; SIGNOFF_ARGS may add
-# --record or --release. The three runs go one after another, since one
+# --record or --release. The four runs go one after another, since one
 # whole run took up to 29 GB of this machine's 47 GB (run 22).
 SIGNOFF_ARGS ?=
 
-signoff: final views xcheck scan-flush equiv check loops eco-checks spare-checks
+signoff: final views xcheck scan-flush equiv check loops eco-checks spare-checks lock-checks
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(ECO_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(SPARE_NAME).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(DESIGN_NAME)_$(LOCK_NAME).toml $(SIGNOFF_ARGS)
 
 # The project's own checks of release 1.1: floorplan and scan targets, the
 # four-state reset run on the patched RTL, the loop report, the scan flush
@@ -376,15 +380,18 @@ eco-frozen: eco-$(ECO_NAME)
 # size through detailed routing, the ECO stage and the GDS, the early
 # sign-off of the placed design, the floorplan and scan checks, the layout
 # checks of the routed design, the proof that the final netlist equals
-# the RTL, and the spare stage with its check. A miss that signoff/pending
+# the RTL, the spare stage with its check, and the lock's metal-only stage
+# with its spare check, scan flush and proof. A miss that signoff/pending
 # lists leaves its run OPEN.
-CI_STEPS = function xcheck final equiv early check layout eco eco-equiv spares
+CI_STEPS = function xcheck final equiv early check layout eco eco-equiv spares lock
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	  echo "ci: step $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -408,6 +415,8 @@ ci-eco: eco-$(ECO_NAME)
 ci-eco-equiv: eco-$(ECO_NAME)-check
 
 ci-spares: spare-check
+
+ci-lock: eco-$(LOCK_NAME)-check
 
 ci-layout: final
 	signoff run signoff/$(DESIGN_NAME).toml --only macros,grid,routing,slack \

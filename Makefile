@@ -323,13 +323,14 @@ SRAM_MODELS    = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
                  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 XCHECK_DIR    ?= build/checks/xcheck
 XCHECK_RTL    ?= $(RTL_FILES)
+XCHECK_BENCH  ?= tests/xcheck_tb.sv
 XCHECK_SEED   ?= 1
 
 # No control output unknown around both resets (four-state RTL simulation)
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(abspath $(XCHECK_RTL)) $(SRAM_MODELS) \
-	  $(abspath sim/sg13g2_slgcp_1.sv tests/xcheck_tb.sv) > $(XCHECK_DIR)/xcheck.f
+	  $(abspath sim/sg13g2_slgcp_1.sv $(XCHECK_BENCH)) > $(XCHECK_DIR)/xcheck.f
 	$(call FOUR_STATE_SIM,$(XCHECK_DIR)/xcheck.f,xcheck_tb,$(XCHECK_SEED)) \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -n 30 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep 'xcheck: PASS' $(XCHECK_DIR)/xcheck.log

@@ -110,7 +110,8 @@ lock-checks: eco-$(LOCK_NAME)-check
 	  --map $(KIT_LAYER_MAP) --change $(LOCK_MASK_LAYERS) --threads $(NUM_CORES)
 	python3 scripts/check_floorplan $(LOCK_FINAL).def flow/config.mk --routed --spares 'spare_*' \
 	  $(addprefix --in-use ,$(LOCK_REGISTERS))
-	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(LOCK_RTL_FILES)" XCHECK_DIR=build/checks/xcheck_$(LOCK_NAME)
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(LOCK_RTL_FILES)" XCHECK_BENCH=$(LOCK_TREE)/tests/xcheck_tb.sv \
+	  XCHECK_DIR=build/checks/xcheck_$(LOCK_NAME)
 	$(MAKE) --no-print-directory loops BUILD_DIR=$(LOCK_BUILD) -o $(LOCK_BUILD)/final/$(DB)
 
 # ----------------------------------------------------------------------------

@@ -97,15 +97,16 @@ lock-check: eco-$(LOCK_NAME)
 
 # The scan flush through the changed chain, and the proof of the final
 # netlist against the patched RTL
-eco-$(LOCK_NAME)-check: lock-check
+eco-$(LOCK_NAME)-check: lock-check $(LOCK_DESIGN)
 	scripts/scan_flush $(LOCK_FINAL).v $(LOCK_BUILD)/scan/chains.txt $(LOCK_BUILD)/checks/scan
 	$(MAKE) --no-print-directory equiv BUILD_DIR=$(LOCK_BUILD) EQUIV_DIR=build/equiv/$(DESIGN_NAME)_$(LOCK_NAME) \
 	  RTL_FILES="$(LOCK_RTL_FILES)" -o $(LOCK_BUILD)/final/$(DB)
 
 # Every mask layer but those of LOCK_MASK_LAYERS as release 1.2 drew it,
 # the floorplan and scan targets with the lock register on its chain, the
-# four-state reset run on the patched RTL, and the loop report
-lock-checks: eco-$(LOCK_NAME)-check
+# four-state reset run on the patched RTL, and the loop report. The
+# synthesis of the patched copy is the sign-off's netlist.
+lock-checks: eco-$(LOCK_NAME)-check lock-synth
 	$(PYTHON_EXE) scripts/check_masks $(LOCK_START)/$(DESIGN_NAME)_final.gds $(LOCK_FINAL).gds \
 	  --map $(KIT_LAYER_MAP) --change $(LOCK_MASK_LAYERS) --threads $(NUM_CORES)
 	python3 scripts/check_floorplan $(LOCK_FINAL).def flow/config.mk --routed --spares 'spare_*' \

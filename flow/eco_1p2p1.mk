@@ -135,11 +135,12 @@ handoff-$(LOCK_NAME): eco-$(LOCK_NAME) $(LOCK_SIGNOFF_DIR)/report.json
 	$(MAKE) --no-print-directory handoff-views BUILD_DIR=$(LOCK_BUILD) SIGNOFF_DIR=$(LOCK_SIGNOFF_DIR) \
 	  SPARE_TABLE=$(LOCK_BUILD)/handoff/spares.csv -o $(LOCK_BUILD)/final/$(DB)
 
-# Release 1.2.1's final layout with the spares in use marked in magenta
+# Release 1.2.1's final layout with the spares in use marked in magenta,
+# drawn larger than the other spares
 picture-$(LOCK_NAME): $(LOCK_BUILD)/handoff/spares.csv flow/picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_RUN) -r flow/picture.py \
 	  -rd def_file=$(LOCK_FINAL).def -rd png_file=$(LOCK_BUILD)/final/$(DESIGN_NAME)_lock.png \
-	  -rd mark_file=$(LOCK_REPORTS)/used.txt -rd mark_label="spares used by release 1.2.1" \
+	  -rd mark_file=$(LOCK_REPORTS)/used.txt -rd mark_label="spares used by release 1.2.1" -rd mark_size=40 \
 	  -rd spare_file=$(LOCK_BUILD)/handoff/spares.csv > $(LOCK_BUILD)/final/picture.log 2>&1
 
 # The synthesized difference that the plan carries: endpoints of release

@@ -66,6 +66,9 @@ if "mark_file" in globals() and mark_file:
 if "mark_label" not in globals() or not mark_label:
     mark_label = "ECO cells"
 
+# A few marked cells among many spares are drawn larger
+mark_half = float(mark_size) / 2 if "mark_size" in globals() and mark_size else 6.0
+
 # Spare cells, one name a line. Only the first field of a line counts, so
 # the spare table can be passed as it is.
 spares = set()
@@ -95,8 +98,9 @@ for match in re.finditer(r"\n\s*- (\S+) (\S+)(.*?);", components, re.S):
     # Marks are drawn 12 um wide, since a cell is a speck at this scale
     centre_x, centre_y = x + width / 2, y + height / 2
     if name in marked:
-        top.shapes(mark_layer).insert(box(centre_x - 6, centre_y - 6, centre_x + 6, centre_y + 6))
-    if name in spares:
+        top.shapes(mark_layer).insert(box(centre_x - mark_half, centre_y - mark_half,
+                                          centre_x + mark_half, centre_y + mark_half))
+    elif name in spares:
         top.shapes(spare_layer).insert(box(centre_x - 6, centre_y - 6, centre_x + 6, centre_y + 6))
     for unit, pattern, _ in units:
         if re.search(pattern, name):

@@ -44,6 +44,16 @@ proc route_changes {} {
     -verbose 1
 }
 
+# The start's slack on its own extraction, its worst paths and its signal
+# wire by layer, with the slack as the summary's first lines
+proc start_report {start_dir} {
+  read_spef $start_dir/$::env(DESIGN_NAME)_final.spef
+  set lines [list "start" {*}[slack_table]]
+  worst_paths start
+  report_wire_length -summary -detailed_route > $::reports/layers_start.txt
+  return $lines
+}
+
 # Worst setup and hold slack of each scene
 proc slack_table {} {
   set lines {}
@@ -52,6 +62,19 @@ proc slack_table {} {
       $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
   return $lines
+}
+
+# Negative setup or hold slack in any scene
+proc slack_misses {} {
+  set misses {}
+  foreach scene $::scenes {
+    foreach {kind slack} [list setup [worst_slack -max -scene $scene] hold [worst_slack -min -scene $scene]] {
+      if {$slack < 0} {
+        lappend misses [format "%s %s %.3f ns" $kind $scene $slack]
+      }
+    }
+  }
+  return $misses
 }
 
 proc worst_paths {stage} {
@@ -117,4 +140,21 @@ proc write_lists {lists} {
     }
     close $channel
   }
+}
+
+# Counts of cells added, removed, resized and moved, as summary lines
+proc change_lines {added removed resized moved} {
+  set lines {}
+  foreach {label names} [list added $added removed $removed resized $resized moved $moved] {
+    lappend lines [format "%-32s %8d" "cells $label" [llength $names]]
+  }
+  return $lines
+}
+
+# The stage's summary, to its report and the log
+proc write_summary {summary} {
+  set channel [open $::reports/eco.txt w]
+  puts $channel [join $summary "\n"]
+  close $channel
+  puts [join $summary "\n"]
 }

@@ -17,11 +17,7 @@ set fill_cells $::env(FILL_CELLS)
 # Start
 # ----------------------------------------------------------------------------
 
-read_spef $start_dir/$::env(DESIGN_NAME)_final.spef
-
-set summary [list "start" {*}[slack_table]]
-worst_paths start
-report_wire_length -summary -detailed_route > $reports/layers_start.txt
+set summary [start_report $start_dir]
 
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -247,14 +243,7 @@ set spef $build_dir/eco/$::env(DESIGN_NAME).spef
 extract_for_timing $spef
 lappend summary "after the lock" {*}[slack_table]
 worst_paths eco
-set misses {}
-foreach scene $scenes {
-  foreach {kind slack} [list setup [worst_slack -max -scene $scene] hold [worst_slack -min -scene $scene]] {
-    if {$slack < 0} {
-      lappend misses [format "%s %s %.3f ns" $kind $scene $slack]
-    }
-  }
-}
+set misses [slack_misses]
 if {$antenna_nets != 0} {
   lappend misses "$antenna_nets nets over the antenna rule"
 }
@@ -309,17 +298,11 @@ lappend summary "" \
   [format "%-32s %8d" "  tie nets among them" [dict size $tie_nets]] \
   [format "%-32s %8d" "tie nets left without a load" [llength $emptied]] \
   [format "%-32s %8d" "scan chain of the lock" $lock_chain] \
-  [format "%-32s %8d" "cells added" [llength $added]] \
-  [format "%-32s %8d" "cells removed" [llength $removed]] \
-  [format "%-32s %8d" "cells resized" [llength $resized]] \
-  [format "%-32s %8d" "cells moved" [llength $moved]] \
+  {*}[change_lines $added $removed $resized $moved] \
   "" "signal wire by layer, start and end" {*}[layer_lines] \
   "" "misses: [expr {$misses eq {} ? {none} : [join $misses {; }]}]"
 
-set channel [open $reports/eco.txt w]
-puts $channel [join $summary "\n"]
-close $channel
-puts [join $summary "\n"]
+write_summary $summary
 
 write_lists [list used.txt [lmap item $lock_cells { lindex $item 0 }] \
   rerouted.txt [dict keys $touched] added.txt $added removed.txt $removed]

@@ -23,11 +23,7 @@ proc um {value} {
 # Start
 # ----------------------------------------------------------------------------
 
-read_spef $start_dir/$::env(DESIGN_NAME)_final.spef
-
-set summary [list "start" {*}[slack_table]]
-worst_paths start
-report_wire_length -summary -detailed_route > $reports/layers_start.txt
+set summary [start_report $start_dir]
 
 # Every cell of the start, fill aside, and the free area that fill holds
 set start_cells {}
@@ -652,14 +648,7 @@ set spef $build_dir/eco/$::env(DESIGN_NAME).spef
 extract_for_timing $spef
 lappend summary "after the spares" {*}[slack_table]
 worst_paths eco
-set misses {}
-foreach scene $scenes {
-  foreach {kind slack} [list setup [worst_slack -max -scene $scene] hold [worst_slack -min -scene $scene]] {
-    if {$slack < 0} {
-      lappend misses [format "%s %s %.3f ns" $kind $scene $slack]
-    }
-  }
-}
+set misses [slack_misses]
 if {$legalized > 0} {
   lappend misses "$legalized spare cells moved by the legalizer"
 }
@@ -718,18 +707,12 @@ lappend summary "" \
   [format "%-32s %8.1f um" "farthest cell from its site" $largest_move] \
   [format "%-32s %8d" "cells the legalizer moved" $legalized] \
   [format "%-32s %8.1f um" "farthest cell from a register" [um $farthest]] \
-  [format "%-32s %8d" "cells added" [llength $added]] \
-  [format "%-32s %8d" "cells removed" [llength $removed]] \
-  [format "%-32s %8d" "cells resized" [llength $resized]] \
-  [format "%-32s %8d" "cells moved" [llength $moved]] \
+  {*}[change_lines $added $removed $resized $moved] \
   [format "%-32s %8d" "tie nets" [llength $tie_nets]] \
   "" "signal wire by layer, start and end" {*}[layer_lines] \
   "" "misses: [expr {$misses eq {} ? {none} : [join $misses {; }]}]"
 
-set channel [open $reports/eco.txt w]
-puts $channel [join $summary "\n"]
-close $channel
-puts [join $summary "\n"]
+write_summary $summary
 
 # Clusters and their cells, for the hand-off's table
 set channel [open $reports/spares.txt w]

@@ -20,12 +20,7 @@ set fanout_limit $::env(CTS_CLUSTER_SIZE)
 # Start
 # ----------------------------------------------------------------------------
 
-# Slack of the start on its own extraction
-read_spef $start_dir/$::env(DESIGN_NAME)_final.spef
-
-set summary [list "start" {*}[slack_table]]
-worst_paths start
-report_wire_length -summary -detailed_route > $reports/layers_start.txt
+set summary [start_report $start_dir]
 
 # Every cell as it stands, fill aside
 set fill_cells $::env(FILL_CELLS)
@@ -1176,10 +1171,7 @@ lappend summary "" \
   {*}$clock_lines \
   "" "clock net misses: [expr {$clock_misses eq {} ? {none} : [join $clock_misses {; }]}]"
 
-set channel [open $reports/eco.txt w]
-puts $channel [join $summary "\n"]
-close $channel
-puts [join $summary "\n"]
+write_summary $summary
 
 write_lists [list added.txt $added removed.txt $removed_cells resized.txt $resized moved.txt $moved \
                  fill_removed.txt $fill_lost]

@@ -377,22 +377,41 @@ eco-frozen: eco-$(ECO_NAME)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function checks, coverage and mutants, the reset check, the flow at full
-# size through detailed routing, the ECO stage and the GDS, the early
-# sign-off of the placed design, the floorplan and scan checks, the layout
-# checks of the routed design, the proof that the final netlist equals
-# the RTL, the spare stage with its check, and the lock's metal-only stage
-# with its spare check, scan flush and proof. A miss that signoff/pending
-# lists leaves its run OPEN.
-CI_STEPS = function xcheck final equiv early check layout eco eco-equiv spares lock
+# The reset check, the flow at full size through detailed routing, the
+# ECO stage and the GDS, the early sign-off of the placed design, the
+# floorplan and scan checks, the layout checks of the routed design, the
+# proof that the final netlist equals the RTL, the spare stage with its
+# check, and the lock's metal-only stage with its spare check, scan flush
+# and proof. A miss that signoff/pending lists leaves its run OPEN. Each
+# ECO's scan flush and proof run side by side.
+CI_STEPS = xcheck final equiv early check layout eco eco-equiv spares lock
+
+# The function checks of sign-off (bench, coverage and mutants) share
+# nothing with the layout, so they run beside the other steps, and their
+# log follows at the end.
+CI_BESIDE = function
+CI_LOG    = build/ci
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOG); \
+	for step in $(CI_BESIDE); do \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step > $(CI_LOG)/$$step.log 2>&1; then echo 0; else echo 1; fi \
+	      > $(CI_LOG)/$$step.status; \
+	    echo "ci: step $$step took $$(( $$(date +%s) - start )) s" >> $(CI_LOG)/$$step.log ) & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
 	  echo "ci: step $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	wait; \
+	for step in $(CI_BESIDE); do \
+	  cat $(CI_LOG)/$$step.log; \
+	  if [ "$$(cat $(CI_LOG)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -413,11 +432,13 @@ ci-check: check
 
 ci-eco: eco-$(ECO_NAME)
 
-ci-eco-equiv: eco-$(ECO_NAME)-check
+ci-eco-equiv:
+	$(MAKE) --no-print-directory -j 2 eco-$(ECO_NAME)-check
 
 ci-spares: spare-check
 
-ci-lock: eco-$(LOCK_NAME)-check
+ci-lock:
+	$(MAKE) --no-print-directory -j 2 eco-$(LOCK_NAME)-check
 
 ci-layout: final
 	signoff run signoff/$(DESIGN_NAME).toml --only macros,grid,routing,slack \

@@ -30,7 +30,7 @@ ECO_1P1_SETTINGS = ECO_CLOCK_BUFFER ECO_CLOCK_FEED_BUFFER ECO_CLOCK_SLEW_TARGET 
   MACRO_PLACE_HALO SCAN_CHAINS SCAN_BALANCE_PCT \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_CELL
 
-.PHONY: eco-1p1 eco-1p1-check
+.PHONY: eco-1p1 eco-1p1-check eco-1p1-flush eco-1p1-proof
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -83,10 +83,14 @@ eco-1p1: $(ECO_FINAL).gds
 # ----------------------------------------------------------------------------
 
 # The scan flush on the new netlist and chains, and the proof of the final
-# netlist against the patched RTL. The proof's make call must not rebuild
-# the layout stages of $(ECO_BUILD), which come from this file alone, so
-# the final database is given as old.
-eco-1p1-check: eco-1p1
+# netlist against the patched RTL, side by side under make -j. The proof's
+# make call must not rebuild the layout stages of $(ECO_BUILD), which come
+# from this file alone, so the final database is given as old.
+eco-1p1-check: eco-1p1-flush eco-1p1-proof
+
+eco-1p1-flush: eco-1p1
 	scripts/scan_flush $(ECO_FINAL).v $(ECO_BUILD)/scan/chains.txt $(ECO_BUILD)/checks/scan
+
+eco-1p1-proof: eco-1p1
 	$(MAKE) --no-print-directory equiv BUILD_DIR=$(ECO_BUILD) EQUIV_DIR=build/equiv/$(DESIGN_NAME)_$(ECO_NAME) \
 	  RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_BUILD)/final/$(DB)

@@ -27,7 +27,8 @@ LOCK_MASK_LAYERS   = Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
 LOCK_SETTINGS = LOCK_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 
-.PHONY: lock-tree lock-synth eco-$(LOCK_NAME) eco-$(LOCK_NAME)-check lock-check lock-checks handoff-$(LOCK_NAME) \
+.PHONY: lock-tree lock-synth eco-$(LOCK_NAME) eco-$(LOCK_NAME)-check lock-check lock-flush lock-proof lock-checks \
+        handoff-$(LOCK_NAME) \
         picture-$(LOCK_NAME) lock-cones
 
 # ----------------------------------------------------------------------------
@@ -96,9 +97,13 @@ lock-check: eco-$(LOCK_NAME)
 	python3 scripts/check_spares $(LOCK_FINAL).def $(SPARE_CHECK_ARGS) --plan $(LOCK_PLAN)
 
 # The scan flush through the changed chain, and the proof of the final
-# netlist against the patched RTL
-eco-$(LOCK_NAME)-check: lock-check $(LOCK_DESIGN)
+# netlist against the patched RTL, side by side under make -j
+eco-$(LOCK_NAME)-check: lock-flush lock-proof
+
+lock-flush: lock-check
 	scripts/scan_flush $(LOCK_FINAL).v $(LOCK_BUILD)/scan/chains.txt $(LOCK_BUILD)/checks/scan
+
+lock-proof: lock-check $(LOCK_DESIGN)
 	$(MAKE) --no-print-directory equiv BUILD_DIR=$(LOCK_BUILD) EQUIV_DIR=build/equiv/$(DESIGN_NAME)_$(LOCK_NAME) \
 	  RTL_FILES="$(LOCK_RTL_FILES)" -o $(LOCK_BUILD)/final/$(DB)
 

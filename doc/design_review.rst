@@ -16,7 +16,9 @@ section alone, while the first trial layouts of the outline ran and before
 the outline was frozen. Rows T1 to T4 hold the faults found while the trip
 record of release 1.1 was specified, verified and laid out as an ECO. Rows
 U1 and U2 hold the faults found in release 1.1's sign-off goals and while
-the spare cells of release 1.2 were planned and laid out. Each row gives
+the spare cells of release 1.2 were planned and laid out. Rows V1 to V4
+hold the faults found while the lock of release 1.2.1 was specified and
+planned on the spare cells. Each row gives
 the failing case, its severity, the fix now in the design specification (SAR
 supervisor: design specification) and the interface specification (SAR
 supervisor: ports and registers), and the test or run that covers it.
@@ -303,3 +305,44 @@ written. The findings are listed in the following table.
        first placement (2,758 against 1,958), and the placement that keeps
        pins off taken Metal2 tracks met the same rule.
      - Runs 22 and 23, the goals of ``signoff/sarm_1p2.toml``
+   * - V1
+     - Release 1.2.1, first plan. The coefficient request took the new
+       error term, which carries the whole address decode and range checks,
+       in place of the sweep flag's register, so the answer path from the
+       address register to the answer data ran 0.777 ns over the period.
+     - high
+     - The request gates take ``!(init_busy_q | lock_q & write_q)``, made of
+       registers alone. No coefficient address is TRIP_RECORD, so the
+       exception for it is left out there (design specification, section
+       14.3).
+     - Run 24, the plan's proof against the patched synthesis, and
+       ``slack`` (+0.311 ns)
+   * - V2
+     - Release 1.2.1, first plan. The lock register took a leaf net that
+       drives clock gates, and a place on a chain before a register of a
+       gated leaf 1.1 ns later, so the scan path missed hold by 0.183 ns.
+     - medium
+     - The register takes the leaf of the sweep flag's register, which
+       drives that register alone, and the place after it on scan chain 9
+       (design specification, section 13.6 asks for a leaf of registers).
+     - Run 24, the stage's hold check, ``slack`` and the scan flush
+   * - V3
+     - Release 1.2.1. Sign-off's ``frozen`` check counts the Metal1
+       enclosure of each new Via1 as a Metal1 change, so a metal-only change
+       that keeps Metal1 fails it however it is drawn.
+     - low
+     - None in the design. The item stays in ``signoff/pending`` as a fault
+       of the check, and ``scripts/check_masks`` shows every layer but Via1
+       to Via4 and Metal2 to Metal5 unchanged against release 1.2's GDS
+       (design specification, section 14.5).
+     - ``make lock-checks``, 18 of 18 layers equal (run 24)
+   * - V4
+     - Release 1.2.1. A fault latched under the lock can no longer be
+       cleared by CTRL.reinit, since every CTRL write is refused, so the trip
+       flags stay asserted until a core reset.
+     - low
+     - Specified as the intended behaviour (interface specification,
+       section 9.2). The integration notes, section 13.1, tell software to
+       set the lock last and to clear a fault by a core reset.
+     - ``test=trip_record`` (reinit refused under the lock); a fault under
+       the lock is not tested

@@ -59,10 +59,12 @@ whole block.
 
 ``make handoff`` writes the views of release 1.0.1 to
 ``build/sarm/handoff/``, those of release 1.1 to
-``build/sarm_1p1/handoff/`` (section 11) and those of release 1.2 to
-``build/sarm_1p2/handoff/`` (section 12). Each set comes from its final DEF
-and GDS and from its own sign-off run, by default ``build/signoff/sarm``,
-``build/signoff/sarm-1p1`` and ``build/signoff/sarm-1p2``.
+``build/sarm_1p1/handoff/`` (section 11), those of release 1.2 to
+``build/sarm_1p2/handoff/`` (section 12) and those of release 1.2.1 to
+``build/sarm_1p2p1/handoff/`` (section 13). Each set comes from its final
+DEF and GDS and from its own sign-off run, by default
+``build/signoff/sarm``, ``build/signoff/sarm-1p1``,
+``build/signoff/sarm-1p2`` and ``build/signoff/sarm-1p2p1``.
 ``make handoff-views SIGNOFF_DIR=DIR`` builds release 1.0.1's from another
 run. A clean checkout runs the whole
 sign-off first because its reports are missing. The target
@@ -965,3 +967,60 @@ Metal5 inside the L, which the abstract blocks apart from the pins
 (section 2.1).
 Its netlist, parasitics, timing models and constraints change, and come
 with its own sign-off run.
+
+13 Release 1.2.1: configuration lock
+====================================
+
+Release 1.2.1 adds a configuration lock to the control port of release
+1.2, made of release 1.2's spare cells by a change of Via1 to Via4 and of
+the signal wires on Metal2 to Metal5 alone (design specification, section
+14). Its ports, pin shapes and their order, outline, supply pins, grid,
+cells and their places are release 1.2's, and so is every mask layer but
+those. The chip's floorplan and grid need no change. Software that never
+writes CTRL[3] sees release 1.2, apart from STATUS[6] and CTRL[3], which
+read the lock.
+
+``make handoff`` builds release 1.2.1's views into
+``build/sarm_1p2p1/handoff/``, beside those of the other releases, from its
+own layout and sign-off run (``build/signoff/sarm-1p2p1``), with the names,
+corners and modes of section 2. Its netlists, parasitics, timing models
+and constraints are its own.
+
+13.1 Lock
+---------
+
+The lock is given in the following table (interface specification,
+section 9).
+
+================  ==========================================================
+Item              Release 1.2.1
+================  ==========================================================
+Register          CTRL[3] ``lock``, set by writing 1, read in CTRL[3] and
+                  STATUS[6]
+Set with          any write to CTRL that section 4.2 of the interface
+                  specification accepts; its other bits take effect in the
+                  same write (0x0000000B sets ``enable``, ``coef_valid``
+                  and ``lock``)
+Refuses           every write but one to TRIP_RECORD, with ERROR and no
+                  effect: CTRL, SHIFT, KFACTOR, the lengths, ECC_INJECT,
+                  CLASS, LIMIT and COEF
+Answers           every read as before, and clears of TRIP_RECORD
+Cleared by        a core reset (``rst_n``) alone; a fabric reset and a sweep
+                  leave it set
+================  ==========================================================
+
+Software should configure the block, set ``enable``, and set ``lock`` last,
+with ``enable`` and ``coef_valid`` in the same write. From then on a
+latched ``fault`` is cleared only by a core reset, because the sweep that
+CTRL.reinit would start is refused.
+
+13.2 Spare cells
+----------------
+
+Release 1.2.1 uses 15 spare cells of three clusters (62, 80 and 88), one
+spare register among them, and leaves 3,147 spare cells, 371 of them
+registers, as release 1.2 tied them. ``spares.csv`` has a last column,
+``use``, which reads ``used`` for the 15 cells and ``free`` for every other
+row. The view check holds it to the final DEF as for release 1.2. A later
+fix takes its cells from the free rows only, and the lock register is on
+scan chain 9, which is one flop longer than in release 1.2 (1,300 flops).

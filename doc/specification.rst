@@ -1338,6 +1338,24 @@ DEFs to the same sums. The open target of release 1.0 stays
 open, and release 1.2 adds one of its own, the reach of its spare registers
 (section 13.4).
 
+11.5 Release 1.2.1
+------------------
+
+Release 1.2.1 is commit ``1548b46``: release 1.2's RTL, scripts and layout
+with the configuration lock of section 14 made of release 1.2's spare cells
+by a change of Via1 to Via4 and Metal2 to Metal5 alone. Run 25, ``make
+signoff SIGNOFF_ARGS=--record`` on a clean checkout of that commit, rebuilt
+all four releases to the final DEFs of the working tree (release 1.2.1's
+SHA-256 ``d9b539d8…``) and ran the whole sign-off of each, one after
+another, and ``make handoff`` built and checked the views of all four.
+Releases 1.0.1, 1.1 and 1.2 ended ``SIGNOFF PASS`` as in run 23. Release
+1.2.1 ended ``SIGNOFF OPEN`` with 29 checks passed. Its one open item is the ``frozen`` check's
+count of every new Via1 as a change of Metal1, a fault of the check that
+``signoff/pending`` lists with the mask check that stands in for it
+(section 14.5). Later commits share procedures of the ECO stages and
+change the CI's order and documents; they rebuild the four final DEFs to
+the same sums.
+
 12 Release 1.1: trip record
 ===========================
 
@@ -1935,3 +1953,307 @@ beside those of the other releases, with the table of the spare cells
 (``spares.csv``, one row for each spare and tie cell with its instance,
 cell, cluster and place), which the view check holds to the final DEF
 (integration notes, section 12).
+
+14 Release 1.2.1: configuration lock
+====================================
+
+14.1 Function
+-------------
+
+Release 1.2.1 adds the configuration lock of the interface specification,
+section 9. Writing 1 to CTRL[3] sets ``lock``, and only a core reset clears
+it. While it is set, every write but one to TRIP_RECORD gets ERROR and has
+no effect, so ``enable``, ``coef_valid``, the shifts, K, the classes, the
+limits, the lengths, the error injection and the coefficients stay as they
+were configured. ``lock`` reads back in CTRL[3] and STATUS[6].
+
+The RTL change is confined to the core registers (``sarm_regs``). The lock
+is one register on the core clock, reset by the core reset, and set by an
+accepted CTRL write with bit 3. The term that refuses a write while the
+lock is set (``lock_refusal``) joins the error term of the register answer,
+so every register write enable and the answer's ERROR follow it. The
+coefficient request takes the same term next to the sweep flag, and leaves
+out the range checks, which no coefficient address has, so that the
+address decode stays off the answer path. The read multiplexer returns the
+lock in CTRL[3] and STATUS[6]. Release 1.2's masks are taken as made, so
+the change comes as a metal-only ECO on release 1.2's spare cells, which
+changes only Via1 to Via4 and Metal2 to Metal5 (section 13.6).
+
+Releases 1.0.1, 1.1 and 1.2 stay as they are. The RTL, model and bench
+changes are patches in ``eco/1p2p1/``, which ``make lock-tree`` applies on
+top of release 1.1's to a copy of the sources, and ``make lock-synth``
+synthesizes that copy with the script and settings of release 1.0.
+
+14.2 Synthesized difference
+---------------------------
+
+``make lock-cones`` compares the endpoints of release 1.2's synthesis
+netlist, which is release 1.1's, with those of the patched copy, by the
+method of section 12.2. The result is given in the following table.
+
+==========================================  =======
+Endpoints                                   Count
+==========================================  =======
+compared                                    66,866
+same structure                              59,501
+restructured, proved equal                  6,776
+changed                                     589
+new registers                               1
+==========================================  =======
+
+The 589 changed endpoints are the data inputs of the configuration
+registers that a write loads (limits 288, classes 128, shifts, K, lengths,
+injection, ``enable`` and ``coef_valid``), of the 32 answer data registers
+and the answer error register, of the coefficient store's request
+registers, and of the handshake's state. All of them follow from four
+signals of the patched RTL: the error term, the coefficient request, and
+read data bits 3 and 6. A copy of the changed cones, as release 1.1's ECO
+made, would take 1,465 new cells. The plan instead changes those four
+signals at their sources in release 1.2's netlist with 15 spare cells.
+
+14.3 Plan
+---------
+
+The plan is written out in ``flow/eco_lock_plan.tcl``, in the names of
+release 1.2's final database, and ``make eco-1p2p1`` carries it out.
+Before the stage was written, release 1.2's netlist was edited as the plan
+says and its endpoints were compared with the patched synthesis netlist by
+the simulation and proof of ``scripts/eco_cones``, which found every
+register input equal (a step of run 24 in the working tree, not a target
+of ``make``). After the stage, the final netlist is proved equal to the
+patched RTL (section 14.5). The spare cells come from the clusters nearest the control
+port's registers and read path, and are given in the following table.
+
+======================  ======================================================
+Spare cell              Function
+======================  ======================================================
+spare_88_sdfrbpq_1_0    ``lock_q``
+spare_88_o21ai_1_7      ``lock_next`` = !((!wdata[3] | !(write_ok & sel_ctrl))
+                        & !lock_q), the register's D
+spare_88_inv_4_14       ``lock_q_n``, to cluster 80 and the register's D
+spare_88_inv_1_13       ``lock_busy``, the sweep flag from its inverted register
+spare_88_a21oi_1_6      ``lock_request`` = !(lock_busy | lock_q & write_q)
+spare_62_nor2_1_5       ``lock_write`` = write_q & !sel_trip_record
+spare_62_a21oi_1_6      ``lock_error_n`` = !(error | lock_q & lock_write)
+spare_62_inv_1_13       ``lock_error``, the new error term
+spare_80_nand2_1_4      ``lock_answer_n`` = !(answer_load & access_valid)
+spare_80_nor2_1_5       ``lock_answer`` = answer_load & access_valid & lock_q
+spare_80_a21oi_1_6      !``lock_rdata3``, with sel_ctrl and the old bit 3
+spare_80_inv_1_13       ``lock_rdata3``, answer data bit 3
+spare_80_nand2_1_3      ``lock_status_n`` = !(lock_answer & sel_status)
+spare_80_inv_4_14       the old bit 6 inverted
+spare_80_nand2_1_2      ``lock_rdata6``, answer data bit 6
+======================  ======================================================
+
+The nets of release 1.2 that the plan cuts and joins are given in the
+following table. Every other input of these cells comes from an existing
+net that gains a load.
+
+=================================  =========================  ===================
+Pin                                From                       To
+=================================  =========================  ===================
+_135913_/A_N, _135937_/A_N,        _057601_ (the error term)  ``lock_error``
+rebuffer12573/A
+_135923_/C, _110750_/B             _000029_ (inverted sweep   ``lock_request``
+                                   flag)
+rdata_q[3]/D                       eco_508_y                  ``lock_rdata3``
+rdata_q[6]/D                       eco_547_y                  ``lock_rdata6``
+g_set[1].limit_q[237]/SCD          _000029_                   ``lock_q``
+=================================  =========================  ===================
+
+The gates _135913_ and _135937_ make ``write_ok`` for the register groups,
+rebuffer12573 carries the error term to the answer, _110750_ makes the
+coefficient request and the answer's ``access_done``, and _135923_ the
+write strobe of one register group. The lock register takes the clock
+leaf ``clknet_leaf_621_clk``, whose only other sink is the sweep flag's
+register in the next row, the core reset net ``net12994`` of that register, the
+scan enable net ``net21990`` (5 loads, 6 after), and the sweep flag
+register's place on scan chain 9, which grows from 1,299 to 1,300 flops.
+Every used spare pin leaves its tie, and each tie keeps its other loads.
+No cell is added, removed, moved or resized, fill included, and timing
+repair is not needed (section 14.6).
+
+The goals of the sign-off follow from the plan. It changes 43 nets: 15
+new ones, 16 existing ones that gain or lose a pin and 12 tie nets. In
+release 1.2, sign-off counted 1,669 rerouted nets where the stage had made
+1,302, because the detailed router also moves neighbouring wires. The
+bound on rerouted nets is 43 × 1,669/1,302, or 56 nets, and the cell counts
+are all zero.
+
+14.4 Change as an ECO
+---------------------
+
+``make eco-1p2p1`` takes the plan into release 1.2's routed database in the
+following steps.
+
+1. Release 1.2's final database and parasitics are read, and the slack,
+   the worst paths and the signal wire on each layer are recorded.
+2. Incremental global routing is opened with the signal layers limited to
+   Metal2 to Metal5.
+3. Each spare of the plan has its hold from repair lifted, its pins leave
+   their ties and join the plan's nets, and each moved load leaves its net
+   for the new one. The stage stops if a name of the plan is missing or a
+   moved pin is not on the net that the plan says.
+4. The wires of every net that lost a pin are removed. A net that only
+   gained pins keeps its wire, and the router adds the branches, which
+   moves fewer of its neighbours (run 24).
+5. Incremental global routing is closed and the detailed router routes
+   what is open, with antennas checked after it.
+6. The scan chain that the lock register joins is traced from the register
+   to its scan output port, and the chain list grows by one flop there.
+7. The layout is extracted and timed. The stage stops on negative slack in
+   any scene, an electrical or antenna violation, or any cell added,
+   removed, resized or moved. It writes the figures to
+   ``build/sarm_1p2p1/eco/reports/eco.txt``.
+8. The final database, DEF, netlist, parasitics and GDS are written as for
+   release 1.0.
+
+14.5 Sign-off
+-------------
+
+``signoff/sarm_1p2p1.toml`` signs off release 1.2.1 with the same locked
+limits and block settings as the other releases. Its design description
+leads into the patched copy, and its synthesis netlist is that copy's.
+Its ``[frozen]`` table starts from release 1.2's final DEF and keeps the
+items of the following table. The lock register is excepted by name,
+because it joins the clock tree as a new sink.
+
+===========  ===============================================================
+Item         Held to release 1.2
+===========  ===============================================================
+ports        the port list
+pins         the pin shapes
+pin_order    the edge and order of the pins
+outline      the die and the core
+base_layers  the same cells in the same places, fill included
+clock_tree   the cells, places and sinks of the tree, apart from the lock
+             register
+layers       no wire, via or fill changes on Metal1, TopVia1, TopMetal1,
+             TopVia2 and TopMetal2
+===========  ===============================================================
+
+The sign-off command counts the lower enclosure of every new Via1 as a
+change on Metal1, because it is a Metal1 shape of the net's wire. A
+metal-only change must land a Via1 on each pin that it joins to a net, so
+that item fails for any such change, however Metal1 is drawn. The
+enclosures lie within the cells' Metal1 pins, so the Metal1 mask does not
+change. ``scripts/check_masks`` stands in for that item: it compares every
+mask layer of release 1.2.1's GDS but Via1 to Via4 and Metal2 to Metal5
+with release 1.2's, and fails on any difference. The item stays in
+``signoff/pending`` with that reason.
+
+The goals are those of section 14.3. Before the sign-off, ``make signoff``
+runs the project's own checks of release 1.2.1: the spare check with the
+plan (``scripts/check_spares --plan``: the spares in use are those of the
+plan, on the plan's nets, every moved load on its new net, and every other
+spare tied as in release 1.2), the scan flush on the changed chains, the
+proof that the final netlist equals the patched RTL, the mask check, the
+floorplan and scan check with the lock register counted on its chain, the
+four-state reset run on the patched RTL and the loop report.
+
+14.6 Verification
+-----------------
+
+The bench patch (``eco/1p2p1/03_lock_bench.patch``) adds the lock to the
+bench's register model, from the reference model's ``sarm_config_lock``:
+every read of CTRL and STATUS is compared with the model's lock, the
+expected answer of every write comes from the model's refusal, and the
+first STATUS read answered after any reset or sweep checks ``locked``. A
+refused coefficient write must leave a later frame that it would have
+changed as the model gives it without the write. The cases are written from
+the interface specification, section 9, and fit into three of the twelve
+runs, which keeps the bench's run list. They are given in the following
+table, and each prints its own ``CASE`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case (interface specification, section 9)
+     - How the runs cover it
+   * - A locking write that section 4.2 refuses
+     - 0x9 and 0xF: ERROR, and the lock stays 0 (``trip_record``).
+   * - The lock set with ``enable`` and ``coef_valid``
+     - 0x0B after a posted coefficient write, then a refused KFACTOR write,
+       a CTRL read (0xB) and a coefficient read in one sequence. The block
+       supervises, and the posted coefficient shows in a later pass.
+   * - Every refused register class
+     - CTRL with 0, 1, 2, 3, 0xB, 8, 4, 0xF and 0xFFFF_FFFF, SHIFT, KFACTOR,
+       the five lengths, ECC_INJECT, CLASS0 to CLASS3, the twelve LIMIT
+       words, read-only and unmapped addresses, and COEF: ERROR, read back
+       unchanged, no sweep, and the refused coefficients absent from the
+       next passes' frames.
+   * - Reads and TRIP_RECORD under the lock
+     - Reads answered as before, and a clear of TRIP_RECORD answered OKAY,
+       once timed in the cycle of a set.
+   * - Reinit under the lock
+     - Refused with ``enable`` 0, and no sweep starts.
+   * - A core reset alone, in mid-traffic
+     - Three times in ``core_reset``: ERROR in the first ``hclk`` cycle
+       after the reset, ``lock`` read as 0 in the first STATUS read answered
+       after the sweep, and a write then accepted.
+   * - A core reset during the locking write
+     - At 1, 5, 9, 13, 17 and 21 ``clk`` cycles into it: ERROR three times
+       and OKAY three times, and ``lock`` 0 after every one.
+   * - A sweep with the lock
+     - 0xC sets the lock and starts a sweep, which leaves the lock set.
+   * - A fabric reset alone
+     - At 0 to 3 ``hclk`` cycles into the locking write, not performed three
+       times and performed once, with CTRL and STATUS agreeing each time.
+       A fabric reset with the lock set leaves it set, and a write in the
+       first cycle after the release gets ERROR.
+   * - The four-state reset check
+     - ``tests/xcheck_tb.sv`` sets the lock before both resets, checks a
+       refused write and the lock kept through the fabric reset, and reads
+       CTRL and STATUS[6] as a known 0 after the core reset.
+
+Sign-off's mutants drew no line of the lock, so nine changed copies of the
+patched RTL were run by hand. Each ended ``BENCH FAIL``: the lock never
+set, set by bit 2, refusing TRIP_RECORD clears too, refusing reads, the
+coefficient request without the lock, CTRL[3] or STATUS[6] read as 0, the
+lock cleared by a sweep, and the lock without a reset. The four-state
+check also failed on five of them, the lock without a reset among them. The lock cases add about 1 s to the bench.
+
+Some cases are not covered. An injection armed before the lock is not
+shown to be performed under it, a latched ``fault`` is not shown to stay
+until a core reset, a refused coefficient write is shown to leave the write
+buffer empty by read-back and frames only, not by the pass delay, and a
+core reset hits every fourth cycle of the locking write rather than every
+cycle. As in section 12.4, the first cycle after a sweep is the first poll
+that the core answers.
+
+14.7 Results
+------------
+
+Run 25 rebuilt and signed off release 1.2.1 with the other three releases
+from a clean checkout of commit ``1548b46``. Release 1.2.1 ended ``SIGNOFF
+OPEN``: 29 checks passed, ``frozen`` among them apart from its Metal1 item
+(section 14.5), and the goals met. Its project checks passed: the spare
+check with the plan, the scan flush through all sixteen chains, the proof
+of the final netlist against the patched RTL, the mask check (18 of 18
+kept layers equal to release 1.2's), the floorplan and scan check and the
+four-state reset run. The figures of release 1.2.1 that differ from release
+1.2 are given in the following table.
+
+=======================================  ===============  ===============
+Figure                                   Release 1.2      Release 1.2.1
+=======================================  ===============  ===============
+Cells synthesized                        99,661           99,917
+Setup slack, slow corner                 +0.983 ns        +0.311 ns
+Cells added, removed, resized, moved     4,464, 0, 0, 0   0, 0, 0, 0
+Nets rerouted                            1,669            50
+Scan chain 9                             1,299 flops      1,300 flops
+Spare cells in use                       0                15
+Power, workload run                      30.66 mW         30.67 mW
+Control-logic mutants                    17 of 20         17 of 20
+Branch coverage                          96.6%            96.9%
+=======================================  ===============  ===============
+
+Hold slack (+0.082 ns), both loop slacks (+1.775 and +1.218 ns), clock skew
+and slew, the port budgets, IR drop, DRC and LVS are those of release 1.2.
+The worst setup path is release 1.2's, from the address register through
+the range checks and the error term to the trip record's first-trip
+register, now 0.672 ns slower by the lock's two refusal gates and their
+wires. The run's record holds the rest (``runs/``). The kit's extra DRC
+rules were run on release 1.2's layout (run 24, no marker) but not on
+release 1.2.1's.

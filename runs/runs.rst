@@ -32,6 +32,8 @@ Run   Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Ar
 21    c0754a0  sign-off      +0.996    0         +0.082     1          0      6.39 mm²   release 1.1 (ECO)
 22    --       sign-off      +0.984    0         +0.082     1          0      6.39 mm²   spare goal missed
 23    9e2dfbc  sign-off      +0.983    0         +0.082     1          0      6.39 mm²   release 1.2 (ECO)
+24    --       sign-off      +0.311    0         +0.082     1          0      6.39 mm²   lock plan, 50 nets
+25    1548b46  sign-off      +0.311    0         +0.082     1          0      6.39 mm²   release 1.2.1 (ECO)
 ====  =======  ============  ========  ========  =========  =========  =====  =========  ================
 
 Runs 1 to 13 are of eight lanes and runs 14 on of four. Run 1's and run
@@ -45,6 +47,9 @@ which run 19 checked against the kit's extra DRC rules. Run 21 rebuilt it
 again and gives, in its row, release 1.1's figures: an ECO on that layout. Run 22
 signed off release 1.2's first spare layout, built from a working tree
 before commit ``9e2dfbc`` and never committed, and run 23 rebuilt all three releases from a clean
-checkout; their rows give release 1.2's figures. Overflow is in tracks over the global router's reserve. Areas are
+checkout; their rows give release 1.2's figures. Run 24 laid out and
+signed off release 1.2.1's plan from a working tree before commit
+``e025d0f``, and run 25 rebuilt all four releases from a clean checkout;
+their rows give release 1.2.1's figures. Overflow is in tracks over the global router's reserve. Areas are
 the L's, SRAMs included, except those of runs 1 and 14, which are the
 synthesized cell area.

@@ -44,3 +44,18 @@ sarm-1p2,setup_slack_ns,0.982945
 sarm-1p2,synth_cells,99661
 sarm-1p2,timed_endpoints,87294
 sarm-1p2,wire_length_um,8.11125e+06
+sarm-1p2p1,bench_trip_latency_cycles,2076
+sarm-1p2p1,bench_vop_cycles,2048
+sarm-1p2p1,cell_area_um2,2.38416e+06
+sarm-1p2p1,core_area_um2,7.73997e+06
+sarm-1p2p1,die_area_um2,7.9856e+06
+sarm-1p2p1,excepted_endpoints,184
+sarm-1p2p1,exceptions,10
+sarm-1p2p1,hold_slack_ns,0.081888
+sarm-1p2p1,max_delays_ns,8.771
+sarm-1p2p1,period_ns,8.771
+sarm-1p2p1,power_mw,30.6677
+sarm-1p2p1,setup_slack_ns,0.311387
+sarm-1p2p1,synth_cells,99917
+sarm-1p2p1,timed_endpoints,87299
+sarm-1p2p1,wire_length_um,8.11408e+06

@@ -8,10 +8,11 @@ interval in four lanes, and sends trip flags and margins to the interlock.
 It is one flat level in IHP SG13G2 at 114 MHz with ten 1024x64 SRAMs, on an
 L-shaped outline with a notch for the coupler receiver.
 
-![Release 1.2 with its ECO cells and spare cells marked](runs/sarm_spares_layout.png)
+![Release 1.2.1 with its spare cells and the spares that it uses marked](runs/sarm_lock_layout.png)
 
-Release 1.2's final layout (`make picture-1p2`), cells coloured by unit,
-release 1.1's ECO cells in magenta and spare cells as the legend gives.
+Release 1.2.1's final layout (`make picture-1p2p1`, run 25), cells coloured
+by unit, spare cells as the legend gives, and the 15 spares that the
+configuration lock uses in magenta.
 
 ## Releases
 
@@ -24,93 +25,102 @@ design specification, section 11.
 | 1.0.1 | `1b97fe7` | 20 | SIGNOFF PASS | outline goal, stand-alone hand-off constraints |
 | 1.1 | `c0754a0` | 21 | SIGNOFF PASS | trip record, an ECO on release 1.0 |
 | 1.2 | `9e2dfbc` | 23 | SIGNOFF PASS | spare cells, an ECO on release 1.1 |
+| 1.2.1 | `1548b46` | 25 | SIGNOFF OPEN (a fault of the check, below) | configuration lock, a metal-only ECO on release 1.2's spares |
 
 ## Targets
 
 Targets against results are given in the following table, from run 16
 (`69d4be5`) for releases 1.0 and 1.0.1 unless another run is named, run 21 for
-release 1.1 and run 23 for release 1.2.
+release 1.1, run 23 for release 1.2 and run 25 for release 1.2.1, which
+differs from release 1.2 only where its column says so.
 
-| Target | Required | 1.0, 1.0.1 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| Setup, slow corner, 5% OCV | ≥ 0 at 8.771 ns | +0.890 ns | +0.996 ns | +0.983 ns |
-| Hold, slow and fast corners | ≥ 0 | +0.082 ns | +0.082 ns | +0.082 ns |
-| Running-sum loop, one cycle | ≥ 0 | +1.776 ns | +1.776 ns | +1.775 ns |
-| Lane accumulator loop, one cycle | ≥ 0 | +1.222 ns | +1.222 ns | +1.218 ns |
-| Port budgets, port skew | SDC, skew limit | 36 of 36, 0.230 ns | met, 0.226 ns | met, 0.225 ns |
-| Slew, capacitance, fanout | Liberty, SDC | 19 of 19 | pass | pass |
-| Pass spacing (cycles) | ≤ 2,048 | 2,048 | 2,048 | 2,048 |
-| Trip latency (cycles) | ≤ 2,084 | 2,076 | 2,076 | 2,076 |
-| Cells synthesized | about 105,000 | 99,544 (run 14) | 99,661 | 99,661 (release 1.1's netlist) |
-| ECO (`frozen`, goals) | specification, 12.3 and 13.7 | -- | 1,103 added, 468 removed, none moved, 2,860 nets | 4,464 added, none removed or moved, 1,669 nets |
-| Spare cells | ≥ 1%, 150 µm reach | -- | -- | 2.50%, 182.8 µm (open) |
-| Utilization entering placement | 62% | 61.2% | -- | -- |
-| Outline | 1.3:1, notch 1/5, ≤ 7 mm² | 3,220 × 2,480 µm, 20.0%, 6.39 mm² | unchanged | unchanged |
-| Outline goal (`die_area_um2`) | ≤ 7,985,600 µm² | met (run 20) | met | met |
-| Scan chains | 16 within 5% | 1,295 to 1,296 | 1,295 to 1,325 | 1,295 to 1,325, 372 spare registers apart |
-| Global-route overflow | none | 1 track (open) | 1 track | 1 track |
-| Router violations | 0 | 0 | 0 | 0 |
-| Static IR drop | ≤ 3% | 0.032% (lower bound) | 0.032% | 0.032% |
-| DRC, LVS | clean | clean, no density rules | clean | clean |
-| DRC, extra rules | clean | 862 rules clean (run 19) | not run | not run |
-| Power, workload run | none set | 30.3 mW | 30.65 mW | 30.66 mW |
-| Clock pin slew, typical | ≤ 150 ps | 68.6 ps | 100.0 ps | 100.0 ps |
-| Mutants | 26 of 30, 14 of 20 | 27, 18 (run 17: 17) | 27, 17 | 27, 18 |
-| Coverage, lines, branches | 90% | 98.6%, 96.5% | 98.6%, 96.6% | 98.6%, 96.6% |
-| Gate-level simulation | every run, 4 starts | 24 of 24 | pass | pass |
-| Hand-off views | no mismatch | 27 files (run 20) | 27 files | 27 files and the spare table |
+| Target | Required | 1.0, 1.0.1 | 1.1 | 1.2 | 1.2.1 |
+|---|---|---|---|---|---|
+| Setup, slow corner, 5% OCV | ≥ 0 at 8.771 ns | +0.890 ns | +0.996 ns | +0.983 ns | +0.311 ns |
+| Hold, slow and fast corners | ≥ 0 | +0.082 ns | +0.082 ns | +0.082 ns | +0.082 ns |
+| Running-sum loop, one cycle | ≥ 0 | +1.776 ns | +1.776 ns | +1.775 ns | +1.775 ns |
+| Lane accumulator loop, one cycle | ≥ 0 | +1.222 ns | +1.222 ns | +1.218 ns | +1.218 ns |
+| Port budgets, port skew | SDC, skew limit | 36 of 36, 0.230 ns | met, 0.226 ns | met, 0.225 ns | met, 0.225 ns |
+| Slew, capacitance, fanout | Liberty, SDC | 19 of 19 | pass | pass | pass |
+| Pass spacing (cycles) | ≤ 2,048 | 2,048 | 2,048 | 2,048 | 2,048 |
+| Trip latency (cycles) | ≤ 2,084 | 2,076 | 2,076 | 2,076 | 2,076 |
+| Cells synthesized | about 105,000 | 99,544 (run 14) | 99,661 | 99,661 (release 1.1's netlist) | 99,917 (patched netlist) |
+| ECO (`frozen`, goals) | specification, 12.3, 13.7 and 14.5 | -- | 1,103 added, 468 removed, none moved, 2,860 nets | 4,464 added, none removed or moved, 1,669 nets | none added, removed, resized or moved, 50 nets; Metal1 item open (check fault) |
+| Spare cells | ≥ 1%, 150 µm reach | -- | -- | 2.50%, 182.8 µm (open) | 15 used, 3,147 left |
+| Utilization entering placement | 62% | 61.2% | -- | -- | -- |
+| Outline | 1.3:1, notch 1/5, ≤ 7 mm² | 3,220 × 2,480 µm, 20.0%, 6.39 mm² | unchanged | unchanged | unchanged |
+| Outline goal (`die_area_um2`) | ≤ 7,985,600 µm² | met (run 20) | met | met | met |
+| Scan chains | 16 within 5% | 1,295 to 1,296 | 1,295 to 1,325 | 1,295 to 1,325, 372 spare registers apart | 1,295 to 1,325, lock register on chain 9 |
+| Global-route overflow | none | 1 track (open) | 1 track | 1 track | 1 track |
+| Router violations | 0 | 0 | 0 | 0 | 0 |
+| Static IR drop | ≤ 3% | 0.032% (lower bound) | 0.032% | 0.032% | 0.032% |
+| DRC, LVS | clean | clean, no density rules | clean | clean | clean |
+| DRC, extra rules | clean | 862 rules clean (run 19) | not run | 862 rules clean (run 24) | not run (open) |
+| Power, workload run | none set | 30.3 mW | 30.65 mW | 30.66 mW | 30.67 mW |
+| Clock pin slew, typical | ≤ 150 ps | 68.6 ps | 100.0 ps | 100.0 ps | 100.0 ps |
+| Mutants | 26 of 30, 14 of 20 | 27, 18 (run 17: 17) | 27, 17 | 27, 18 | 27, 17 |
+| Coverage, lines, branches | 90% | 98.6%, 96.5% | 98.6%, 96.6% | 98.6%, 96.6% | 98.6%, 96.9% |
+| Gate-level simulation | every run, 4 starts | 24 of 24 | pass | pass | pass |
+| Hand-off views | no mismatch | 27 files (run 20) | 27 files | 27 files and the spare table | 27 files and the spare table with its use column |
+| Mask layers but Via1 to Via4, Metal2 to Metal5 | as release 1.2 (own check) | -- | -- | -- | 18 of 18 equal |
 
 ## Open items
 
-Every release ends `SIGNOFF PASS`. Two targets of the specification that
-the sign-off command does not measure are missed, and stand in
-`signoff/pending` with their figures and causes.
+Releases 1.0.1 to 1.2 end `SIGNOFF PASS`. Release 1.2.1 ends `SIGNOFF OPEN`
+on one item that is a fault of the sign-off command: its `frozen` check
+counts the Metal1 enclosure of every new Via1 as a change of Metal1, which
+no metal-only change can avoid. The project's mask check
+(`scripts/check_masks`) stands in for it and finds every layer but Via1 to
+Via4 and Metal2 to Metal5 equal to release 1.2's (design specification,
+section 14.5). It stands in `signoff/pending` with its reason, as do two
+targets of the specification that the sign-off command does not measure.
 
 - Global routing ends 1 track over its reserve on Metal5 over bank 1
   (design specification, section 11).
 - 345 cells lie beyond the 150 µm reach of a spare register, the farthest at
   182.8 µm, since no free row near them holds the register and no cell of
   release 1.1 may move (design specification, section 13.4).
+- The kit's extra DRC rules have not been run on release 1.2.1's layout. One run was started and stopped so as to leave memory to the clean sign-off run, and release 1.2's layout passed them (run 24).
 
-Weaknesses stay as the design specification (sections 9.3, 9.4, 12.4) and
-the integration notes (section 10) give them. The bench sees `TRIP_FIRST`
-bits [31:16] only as zero and misses an access one cycle late, the IR drop is
-a lower bound, the RTL check simulates the lane accumulators, the equivalence
-proof frees the registers, the bank's older forwarding is unused, repair
-rebuilds the `scan_en` tree, density rules are not run, and the surviving
-mutants show at no port.
+Weaknesses stay as the design specification (sections 9.3, 9.4, 12.4, 14.6)
+and the integration notes (section 10) give them. The bench sees
+`TRIP_FIRST` bits [31:16] only as zero and misses an access one cycle late,
+does not show an injection armed before the lock nor a fault held until a
+core reset, the IR drop is a lower bound, the RTL check simulates the lane
+accumulators, the equivalence proof frees the registers, the bank's older
+forwarding is unused, repair rebuilds the `scan_en` tree, density rules are
+not run, and the surviving mutants show at no port.
 
 ## Test command
 
     make ci
 
-`make ci` runs the function checks of sign-off, the four-state reset check,
-the layout flow through detailed routing and the GDS, the equivalence proof,
-the early sign-off, the floorplan and scan check, the layout checks of the
-routed design, release 1.1's ECO with its scan flush and proof, and release
-1.2's spare stage with the spare check. Its last line counts the steps
-passed and failed, and a miss in `signoff/pending` counts as open. On a
-clean checkout of commit `095a73a` with an empty HOME it ended `ci: 10
-passed, 0 failed` in 33 minutes at eight threads, and rebuilt the final
-DEFs of the three releases to the sums of run 23.
+`make ci` runs the four-state reset check, the layout flow through detailed
+routing and the GDS, the equivalence proof, the early sign-off, the
+floorplan and scan check, the layout checks of the routed design, release
+1.1's ECO with its scan flush and proof, release 1.2's spare stage with the
+spare check, and release 1.2.1's metal-only stage with its spare check,
+scan flush and proof; the function checks of sign-off run beside them. Its
+last line counts the steps passed and failed, and a miss in
+`signoff/pending` counts as open. @CI_RESULT@
 
-`make signoff` builds the three releases and runs the project's own checks
+`make signoff` builds the four releases and runs the project's own checks
 and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,
-`sarm_1p2.toml`), one after another (run 23: 143 minutes from a clean
-checkout, `SIGNOFF_ARGS=--record` renewing `runs/signoff.csv`). `make
-handoff` then builds and checks the views of each (integration notes,
-sections 2, 11 and 12).
+`sarm_1p2.toml`, `sarm_1p2p1.toml`), one after another (run 25: 193 minutes
+from a clean checkout, `SIGNOFF_ARGS=--record` renewing `runs/signoff.csv`).
+`make handoff` then builds and checks the views of each (integration notes,
+sections 2 and 11 to 13).
 
 ## Layout
 
 | Path | Contents |
 |---|---|
 | `rtl/`, `model/`, `tb/` | RTL, reference model and testbench |
-| `eco/` | patches of release 1.1 |
+| `eco/` | patches of release 1.1, and of release 1.2.1 in `eco/1p2p1/` |
 | `tests/` | four-state reset and scan flush testbenches |
 | `constraints/` | SDC of both modes |
 | `flow/` | layout, ECO and hand-off scripts, and their settings |
-| `scripts/` | floorplan, spare and view checks, scan flush |
+| `scripts/` | floorplan, spare, mask and view checks, scan flush |
 | `signoff/` | sign-off settings, limits, pending list |
 | `doc/` | specifications, design review, integration notes |
 | `runs/` | run table and records |

@@ -102,7 +102,10 @@ floorplan and scan check, the layout checks of the routed design, release
 spare check, and release 1.2.1's metal-only stage with its spare check,
 scan flush and proof; the function checks of sign-off run beside them. Its
 last line counts the steps passed and failed, and a miss in
-`signoff/pending` counts as open. @CI_RESULT@
+`signoff/pending` counts as open. On a clean checkout of commit `07395df` with an empty
+HOME it ended `ci: 11 passed, 0 failed`, in 61 minutes beside the last
+sign-off runs of run 25 (function checks 698 s, layout 929 s, release 1.1's
+check 717 s, release 1.2.1's stage and checks 712 s).
 
 `make signoff` builds the four releases and runs the project's own checks
 and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,

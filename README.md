@@ -80,6 +80,7 @@ targets of the specification that the sign-off command does not measure.
 - 345 cells lie beyond the 150 µm reach of a spare register, the farthest at
   182.8 µm, since no free row near them holds the register and no cell of
   release 1.1 may move (design specification, section 13.4).
+- `make ci` takes 45 minutes, above its aim of 30 (below).
 - The kit's extra DRC rules have not been run on release 1.2.1's layout. One run was started and stopped so as to leave memory to the clean sign-off run, and release 1.2's layout passed them (run 24).
 
 Weaknesses stay as the design specification (sections 9.3, 9.4, 12.4, 14.6)
@@ -102,10 +103,12 @@ floorplan and scan check, the layout checks of the routed design, release
 spare check, and release 1.2.1's metal-only stage with its spare check,
 scan flush and proof; the function checks of sign-off run beside them. Its
 last line counts the steps passed and failed, and a miss in
-`signoff/pending` counts as open. On a clean checkout of commit `07395df` with an empty
-HOME it ended `ci: 11 passed, 0 failed`, in 61 minutes beside the last
-sign-off runs of run 25 (function checks 698 s, layout 929 s, release 1.1's
-check 717 s, release 1.2.1's stage and checks 712 s).
+`signoff/pending` counts as open. On a clean checkout of commit `f340b13` with an empty
+HOME, alone on the machine at eight threads, it ended `ci: 11 passed, 0
+failed` in 45 minutes, above the aim of 30. The slowest steps are release
+1.2.1's stage with its checks (722 s), the layout checks (583 s) and
+release 1.1's scan flush and proof (580 s), where the two scan flushes'
+simulator builds take most of the time. That is open.
 
 `make signoff` builds the four releases and runs the project's own checks
 and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,

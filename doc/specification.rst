@@ -2161,7 +2161,7 @@ expected answer of every write comes from the model's refusal, and the
 first STATUS read answered after any reset or sweep checks ``locked``. A
 refused coefficient write must leave a later frame that it would have
 changed as the model gives it without the write. The cases are written from
-the interface specification, section 9, and fit into three of the twelve
+the interface specification, section 9, and fit into four of the twelve
 runs, which keeps the bench's run list. They are given in the following
 table, and each prints its own ``CASE`` line.
 
@@ -2188,13 +2188,26 @@ table, and each prints its own ``CASE`` line.
        once timed in the cycle of a set.
    * - Reinit under the lock
      - Refused with ``enable`` 0, and no sweep starts.
+   * - An injection armed before the lock
+     - A double error armed, then 0x0B: ``armed`` still reads 1, the
+       bank's next write stores the word with both bits inverted, and the
+       next read latches ``fault`` and counts it.
+   * - A fault under the lock
+     - Reinit and ECC_INJECT refused, ``fault`` and ECC_UNCORRECTED kept
+       over a whole interval, then a core reset and its sweep clear
+       ``fault``, both counts and ``lock``.
+   * - A refused coefficient write and the write buffer
+     - Three passes back to back with one coefficient write in the first:
+       accepted before the lock, frames 2,049 and 2,048 cycles apart
+       (section 5.4 of the interface specification); refused under it,
+       2,048 and 2,048, so nothing entered the buffer.
    * - A core reset alone, in mid-traffic
      - Three times in ``core_reset``: ERROR in the first ``hclk`` cycle
        after the reset, ``lock`` read as 0 in the first STATUS read answered
        after the sweep, and a write then accepted.
    * - A core reset during the locking write
-     - At 1, 5, 9, 13, 17 and 21 ``clk`` cycles into it: ERROR three times
-       and OKAY three times, and ``lock`` 0 after every one.
+     - In every ``clk`` cycle of it, from 0 to 19 cycles in: ERROR ten
+       times and OKAY ten times, and ``lock`` 0 after every one.
    * - A sweep with the lock
      - 0xC sets the lock and starts a sweep, which leaves the lock set.
    * - A fabric reset alone
@@ -2212,15 +2225,30 @@ patched RTL were run by hand. Each ended ``BENCH FAIL``: the lock never
 set, set by bit 2, refusing TRIP_RECORD clears too, refusing reads, the
 coefficient request without the lock, CTRL[3] or STATUS[6] read as 0, the
 lock cleared by a sweep, and the lock without a reset. The four-state
-check also failed on five of them, the lock without a reset among them. The lock cases add about 1 s to the bench.
+check also failed on five of them, the lock without a reset among them.
+Eight more changed copies were run against the three cases added last,
+each of which failed on at least one: an injection dropped by the locking
+write, a refused reinit that clears ``fault``, an ECC_INJECT write taken
+under the lock, the error counts kept through a core reset, the lock kept
+by a core reset one cycle into the write (which the earlier case, at every
+fourth cycle, missed), a refused coefficient write that enters the buffer
+or only marks it full, and a buffer write that delays a pass by two
+cycles. The lock cases add about 2 s to the bench.
 
-Some cases are not covered. An injection armed before the lock is not
-shown to be performed under it, a latched ``fault`` is not shown to stay
-until a core reset, a refused coefficient write is shown to leave the write
-buffer empty by read-back and frames only, not by the pass delay, and a
-core reset hits every fourth cycle of the locking write rather than every
-cycle. As in section 12.4, the first cycle after a sweep is the first poll
-that the core answers.
+The reset-in-write case covers one phase of ``hclk`` against ``clk``
+(seed 6), the injection case one word of one bank, and the buffer case
+passes run back to back at an interval of one vector. The simulator read
+the two answer counts of the reset-in-write case as 0 after the loop that
+counted them, so that case prints them inside the loop. Other counts that
+the bench reads after a loop have not been checked for the same fault. As
+in section 12.4, the first cycle after a sweep is the first poll that the
+core answers.
+
+A write to ECC_INJECT with ``armed`` 0 clears the ``armed`` bit that
+software reads, but the bank that an earlier write armed stays armed, so
+its next write to that word still injects. The interface specification,
+section 4.4, gives no outcome for such a write. This was found by reading
+the RTL of every release and has not been run.
 
 14.7 Results
 ------------

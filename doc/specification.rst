@@ -2246,9 +2246,11 @@ core answers.
 
 A write to ECC_INJECT with ``armed`` 0 clears the ``armed`` bit that
 software reads, but the bank that an earlier write armed stays armed, so
-its next write to that word still injects. The interface specification,
-section 4.4, gives no outcome for such a write. This was found by reading
-the RTL of every release and has not been run.
+its next write to that word still injects. A write that arms another bank
+leaves the first armed in the same way, and the first bank's injection
+then clears ``armed`` while the second is still pending. The interface
+specification, section 4.4, gives no outcome for either write. This was
+found by reading the RTL of every release and has not been run.
 
 14.7 Results
 ------------

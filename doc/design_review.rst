@@ -344,5 +344,16 @@ written. The findings are listed in the following table.
      - Specified as the intended behaviour (interface specification,
        section 9.2). The integration notes, section 13.1, tell software to
        set the lock last and to clear a fault by a core reset.
-     - ``test=trip_record`` (reinit refused under the lock); a fault under
-       the lock is not tested
+     - ``test=ecc``: a double error armed before the lock latches a fault
+       under it, which refused reinit and ECC_INJECT writes keep until a
+       core reset (run 26)
+   * - V5
+     - Every release. A write to ECC_INJECT does not disarm a bank that an
+       earlier write armed, whether it writes ``armed`` 0 or arms another
+       bank, so that bank still injects at its next write to its word while
+       ``armed`` may read 0. The interface specification, section 4.4,
+       gives no outcome for such a write.
+     - low
+     - None in the released masks. The design specification, section
+       14.6, and the integration notes, section 13.1, state it for software.
+     - None; found by reading the RTL, not run

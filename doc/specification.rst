@@ -1341,7 +1341,7 @@ open, and release 1.2 adds one of its own, the reach of its spare registers
 11.5 Release 1.2.1
 ------------------
 
-Release 1.2.1 is commit ``1548b46``: release 1.2's RTL, scripts and layout
+Release 1.2.1 was first commit ``1548b46``: release 1.2's RTL, scripts and layout
 with the configuration lock of section 14 made of release 1.2's spare cells
 by a change of Via1 to Via4 and Metal2 to Metal5 alone. Run 25, ``make
 signoff SIGNOFF_ARGS=--record`` on a clean checkout of that commit, rebuilt
@@ -1355,6 +1355,14 @@ count of every new Via1 as a change of Metal1, a fault of the check that
 (section 14.5). Later commits share procedures of the ECO stages and
 change the CI's order and documents; they rebuild the four final DEFs to
 the same sums.
+
+Commit ``1f59ba7`` adds three lock cases to release 1.2.1's bench (section
+14.6), and nothing else of any release. Run 26 signed off release 1.2.1
+again on a clean checkout of that commit, with the four layouts rebuilt by
+``make ci`` to the same sums: ``SIGNOFF OPEN`` with 29 checks passed and
+the same open item. Release 1.2.1 is therefore commit ``1f59ba7``, signed
+off by run 26, with the layout that run 25 rebuilt and signed off beside
+the other three releases.
 
 12 Release 1.1: trip record
 ===========================
@@ -2262,8 +2270,11 @@ OPEN``: 29 checks passed, ``frozen`` among them apart from its Metal1 item
 check with the plan, the scan flush through all sixteen chains, the proof
 of the final netlist against the patched RTL, the mask check (18 of 18
 kept layers equal to release 1.2's), the floorplan and scan check and the
-four-state reset run. The figures of release 1.2.1 that differ from release
-1.2 are given in the following table.
+four-state reset run. Run 26 signed off release 1.2.1 again with the
+three lock cases added to the bench (section 11.5), with the same verdict
+and figures, but for one control-logic mutant that its prover decided
+(section 9.3) and a bench of 31.5 s. The figures of release 1.2.1 that
+differ from release 1.2 are given in the following table, from run 25.
 
 =======================================  ===============  ===============
 Figure                                   Release 1.2      Release 1.2.1
@@ -2275,7 +2286,7 @@ Nets rerouted                            1,669            50
 Scan chain 9                             1,299 flops      1,300 flops
 Spare cells in use                       0                15
 Power, workload run                      30.66 mW         30.67 mW
-Control-logic mutants                    17 of 20         17 of 20
+Control-logic mutants                    17 of 20         17 of 20 (run 26: 18)
 Branch coverage                          96.6%            96.9%
 =======================================  ===============  ===============
 

@@ -34,6 +34,7 @@ Run   Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Ar
 23    9e2dfbc  sign-off      +0.983    0         +0.082     1          0      6.39 mm²   release 1.2 (ECO)
 24    --       sign-off      +0.311    0         +0.082     1          0      6.39 mm²   lock plan, 50 nets
 25    1548b46  sign-off      +0.311    0         +0.082     1          0      6.39 mm²   release 1.2.1 (ECO)
+26    1f59ba7  sign-off      +0.311    0         +0.082     1          0      6.39 mm²   lock cases, CI 25 min
 ====  =======  ============  ========  ========  =========  =========  =====  =========  ================
 
 Runs 1 to 13 are of eight lanes and runs 14 on of four. Run 1's and run
@@ -50,6 +51,8 @@ before commit ``9e2dfbc`` and never committed, and run 23 rebuilt all three rele
 checkout; their rows give release 1.2's figures. Run 24 laid out and
 signed off release 1.2.1's plan from a working tree before commit
 ``e025d0f``, and run 25 rebuilt all four releases from a clean checkout;
-their rows give release 1.2.1's figures. Overflow is in tracks over the global router's reserve. Areas are
+their rows give release 1.2.1's figures. Run 26 signed off release 1.2.1
+again with three lock cases added to the bench, on the layouts that CI
+rebuilt to the same sums, and ran the kit's extra DRC rules on it. Overflow is in tracks over the global router's reserve. Areas are
 the L's, SRAMs included, except those of runs 1 and 14, which are the
 synthesized cell area.

@@ -25,14 +25,14 @@ design specification, section 11.
 | 1.0.1 | `1b97fe7` | 20 | SIGNOFF PASS | outline goal, stand-alone hand-off constraints |
 | 1.1 | `c0754a0` | 21 | SIGNOFF PASS | trip record, an ECO on release 1.0 |
 | 1.2 | `9e2dfbc` | 23 | SIGNOFF PASS | spare cells, an ECO on release 1.1 |
-| 1.2.1 | `1548b46` | 25 | SIGNOFF OPEN (a fault of the check, below) | configuration lock, a metal-only ECO on release 1.2's spares |
+| 1.2.1 | `1f59ba7` | 26 (25 beside the other three) | SIGNOFF OPEN (a fault of the check, below) | configuration lock, a metal-only ECO on release 1.2's spares |
 
 ## Targets
 
 Targets against results are given in the following table, from run 16
 (`69d4be5`) for releases 1.0 and 1.0.1 unless another run is named, run 21 for
-release 1.1, run 23 for release 1.2 and run 25 for release 1.2.1, which
-differs from release 1.2 only where its column says so.
+release 1.1, run 23 for release 1.2 and runs 25 and 26 for release 1.2.1,
+which differs from release 1.2 only where its column says so.
 
 | Target | Required | 1.0, 1.0.1 | 1.1 | 1.2 | 1.2.1 |
 |---|---|---|---|---|---|
@@ -58,7 +58,7 @@ differs from release 1.2 only where its column says so.
 | DRC, extra rules | clean | 862 rules clean (run 19) | not run | 862 rules clean (run 24) | not run (open) |
 | Power, workload run | none set | 30.3 mW | 30.65 mW | 30.66 mW | 30.67 mW |
 | Clock pin slew, typical | ≤ 150 ps | 68.6 ps | 100.0 ps | 100.0 ps | 100.0 ps |
-| Mutants | 26 of 30, 14 of 20 | 27, 18 (run 17: 17) | 27, 17 | 27, 18 | 27, 17 |
+| Mutants | 26 of 30, 14 of 20 | 27, 18 (run 17: 17) | 27, 17 | 27, 18 | 27, 18 (run 25: 17) |
 | Coverage, lines, branches | 90% | 98.6%, 96.5% | 98.6%, 96.6% | 98.6%, 96.6% | 98.6%, 96.9% |
 | Gate-level simulation | every run, 4 starts | 24 of 24 | pass | pass | pass |
 | Hand-off views | no mismatch | 27 files (run 20) | 27 files | 27 files and the spare table | 27 files and the spare table with its use column |
@@ -80,14 +80,14 @@ targets of the specification that the sign-off command does not measure.
 - 345 cells lie beyond the 150 µm reach of a spare register, the farthest at
   182.8 µm, since no free row near them holds the register and no cell of
   release 1.1 may move (design specification, section 13.4).
-- `make ci` takes 45 minutes, above its aim of 30 (below).
 - The kit's extra DRC rules have not been run on release 1.2.1's layout. One run was started and stopped so as to leave memory to the clean sign-off run, and release 1.2's layout passed them (run 24).
 
 Weaknesses stay as the design specification (sections 9.3, 9.4, 12.4, 14.6)
-and the integration notes (section 10) give them. The bench sees
+and the integration notes (sections 10 and 13.1) give them. The bench sees
 `TRIP_FIRST` bits [31:16] only as zero and misses an access one cycle late,
-does not show an injection armed before the lock nor a fault held until a
-core reset, the IR drop is a lower bound, the RTL check simulates the lane
+the simulator was seen to read two loop counts of the bench as 0 after
+their loop, an ECC_INJECT write does not disarm a bank armed earlier
+(found by reading, not run), the IR drop is a lower bound, the RTL check simulates the lane
 accumulators, the equivalence proof frees the registers, the bank's older
 forwarding is unused, repair rebuilds the `scan_en` tree, density rules are
 not run, and the surviving mutants show at no port.
@@ -103,12 +103,10 @@ floorplan and scan check, the layout checks of the routed design, release
 spare check, and release 1.2.1's metal-only stage with its spare check,
 scan flush and proof; the function checks of sign-off run beside them. Its
 last line counts the steps passed and failed, and a miss in
-`signoff/pending` counts as open. On a clean checkout of commit `f340b13` with an empty
-HOME, alone on the machine at eight threads, it ended `ci: 11 passed, 0
-failed` in 45 minutes, above the aim of 30. The slowest steps are release
-1.2.1's stage with its checks (722 s), the layout checks (583 s) and
-release 1.1's scan flush and proof (580 s), where the two scan flushes'
-simulator builds take most of the time. That is open.
+`signoff/pending` counts as open. On a clean checkout of commit `d831215` with an
+empty HOME, alone on the machine at eight threads, it ended `ci: 11 passed,
+0 failed` in 25 minutes (run 26), within its aim of 30. The slowest steps
+are the layout checks (513 s) and the layout flow (274 s).
 
 `make signoff` builds the four releases and runs the project's own checks
 and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,

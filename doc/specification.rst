@@ -2245,12 +2245,21 @@ cycles. The lock cases add about 2 s to the bench.
 
 The reset-in-write case covers one phase of ``hclk`` against ``clk``
 (seed 6), the injection case one word of one bank, and the buffer case
-passes run back to back at an interval of one vector. The simulator read
-the two answer counts of the reset-in-write case as 0 after the loop that
-counted them, so that case prints them inside the loop. Other counts that
-the bench reads after a loop have not been checked for the same fault. As
-in section 12.4, the first cycle after a sweep is the first poll that the
-core answers.
+passes run back to back at an interval of one vector. As in section 12.4,
+the first cycle after a sweep is the first poll that the core answers.
+
+The simulator read the two answer counts of the reset-in-write case as 0
+after the loop that counted them, so that case prints them inside the loop.
+A probe of run 26 confirmed it, and a search of the patched bench for every
+variable that a loop with timing updates and that is read after the loop
+narrowed the cause. Verilator 5.046 returns the constant last assigned
+before the loop when the loop is in a class method, contains timing and
+ends by ``break``, and its ``-fno-life`` option removes the fault. Only the
+reset-in-write case meets those conditions, and no check reads its counts
+after the loop, so no check of the bench passes on a lost value. Probes of
+the twelve other places each read the right value. The exits that only a
+failure takes, the netlist runs and the scan and four-state benches were
+not searched.
 
 A write to ECC_INJECT with ``armed`` 0 clears the ``armed`` bit that
 software reads, but the bank that an earlier write armed stays armed, so

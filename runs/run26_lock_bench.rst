@@ -67,6 +67,15 @@ that moved is the register file's initialization-busy flag without reset,
 which the prover decided as equivalent in this run and left undecided in
 run 25 (design specification, section 9.3).
 
+The reset-in-write case prints its answer counts inside its loop, since
+the simulator read them as 0 after it. A probe in this run printed 10 and
+10 in the last pass of the loop and 0 and 0 just after it. A search of the
+patched bench for variables that a loop with timing updates and that are
+read after the loop found thirteen places. Probes at all of them, in two
+bench runs on a copy of the tree, read the right value but at this one,
+and the same bench built with Verilator's ``-fno-life`` read 10 and 10
+there too. The design specification, section 14.6, gives the conditions.
+
 2 The kit's extra DRC rules
 ===========================
 

@@ -85,8 +85,8 @@ targets of the specification that the sign-off command does not measure.
 Weaknesses stay as the design specification (sections 9.3, 9.4, 12.4, 14.6)
 and the integration notes (sections 10 and 13.1) give them. The bench sees
 `TRIP_FIRST` bits [31:16] only as zero and misses an access one cycle late,
-the simulator was seen to read two loop counts of the bench as 0 after
-their loop, an ECC_INJECT write does not disarm a bank armed earlier
+the simulator reads two counts of one lock case as 0 after their loop,
+which no check reads (run 26), an ECC_INJECT write does not disarm a bank armed earlier
 (found by reading, not run), the IR drop is a lower bound, the RTL check simulates the lane
 accumulators, the equivalence proof frees the registers, the bank's older
 forwarding is unused, repair rebuilds the `scan_en` tree, density rules are

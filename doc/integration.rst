@@ -782,7 +782,9 @@ The following were not run on run 15, are open, or rest on estimates:
   release run included, by ``[decks] extra_rules = false`` in
   ``signoff/sarm.toml``. They were run once on the layout of release 1.0,
   which release 1.0.1 keeps, by ``signoff/sarm_extra.toml`` (run 19: 862
-  rules, no marker, 69 minutes). Density is not checked in any run. The
+  rules, no marker, 69 minutes), and once each on the layouts of releases
+  1.2 and 1.2.1 (runs 24 and 26, no marker). Release 1.1's layout was not
+  run through them. Density is not checked in any run. The
   chip's fill and its own deck run must cover the block.
 - The SRAMs are black boxes in DRC and LVS, and the kit's layout is not
   checked inside.

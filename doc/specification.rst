@@ -2305,5 +2305,5 @@ The worst setup path is release 1.2's, from the address register through
 the range checks and the error term to the trip record's first-trip
 register, now 0.672 ns slower by the lock's two refusal gates and their
 wires. The run's record holds the rest (``runs/``). The kit's extra DRC
-rules were run on release 1.2's layout (run 24, no marker) but not on
-release 1.2.1's.
+rules found no marker on release 1.2's layout (run 24) or on release
+1.2.1's (run 26).

@@ -88,9 +88,31 @@ commit ``d831215``, as::
 
 A first run, beside the sign-off of section 1, was killed by the kernel
 after 1,633 s when the two together used all 47 GB of the machine's
-memory, and is not counted. The second run, alone, had not ended when
-this record was written, so the extra rules stay not run on release
-1.2.1.
+memory, and is not counted. The second ran alone and ended as follows,
+after 4,320 s, most of it in the one part of the rules that runs on one
+core.
+
+::
+
+    PASS  drc          3 of 3 items passed, 4315 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL sarm-extra-1p2p1 (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads ``ran 862 KLayout rules``, and none of the nine report
+databases holds a marker. The three layouts that have been through the
+extra rules are given in the following table.
+
+=======  ===  =====  ========  =======
+Release  Run  Rules  Time (s)  Markers
+=======  ===  =====  ========  =======
+1.0      19   862    4,122     0
+1.2      24   862    5,674     0
+1.2.1    26   862    4,320     0
+=======  ===  =====  ========  =======
+
+Release 1.2's run went beside other runs. The SRAMs are black boxes and the
+density rules were not run, as in runs 19 and 24.
 
 3 The frozen check again
 ========================
@@ -98,8 +120,9 @@ this record was written, so the extra rules stay not run on release
 The ``frozen`` check was run again alone on release 1.2.1 with signoff
 1.6d (``--only frozen,goals``, 164 s). Its Metal1 item failed on the same
 25 Via1 enclosures as in runs 24 and 25, and its other eleven items
-passed. No Via1 lies at those places in release 1.2's final DEF, so each
-is a new via on a pin that the change joins, and the row stays in
+passed. Release 1.2.1's final DEF holds 27 Via1 at places where release
+1.2's holds none, the five that the report names among them, so the
+changes are new vias on pins that the change joins, and the row stays in
 ``signoff/pending`` with its reason. The goals of that partial run could
 not be judged, since it measured no bench or area figure.
 

@@ -34,7 +34,7 @@ Run   Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Ar
 23    9e2dfbc  sign-off      +0.983    0         +0.082     1          0      6.39 mm²   release 1.2 (ECO)
 24    --       sign-off      +0.311    0         +0.082     1          0      6.39 mm²   lock plan, 50 nets
 25    1548b46  sign-off      +0.311    0         +0.082     1          0      6.39 mm²   release 1.2.1 (ECO)
-26    1f59ba7  sign-off      +0.311    0         +0.082     1          0      6.39 mm²   lock cases, CI 25 min
+26    1f59ba7  sign-off      +0.311    0         +0.082     1          0      6.39 mm²   lock cases, extra rules clean
 ====  =======  ============  ========  ========  =========  =========  =====  =========  ================
 
 Runs 1 to 13 are of eight lanes and runs 14 on of four. Run 1's and run

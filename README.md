@@ -55,7 +55,7 @@ which differs from release 1.2 only where its column says so.
 | Router violations | 0 | 0 | 0 | 0 | 0 |
 | Static IR drop | ≤ 3% | 0.032% (lower bound) | 0.032% | 0.032% | 0.032% |
 | DRC, LVS | clean | clean, no density rules | clean | clean | clean |
-| DRC, extra rules | clean | 862 rules clean (run 19) | not run | 862 rules clean (run 24) | not run (open) |
+| DRC, extra rules | clean | 862 rules clean (run 19) | not run | 862 rules clean (run 24) | 862 rules clean (run 26) |
 | Power, workload run | none set | 30.3 mW | 30.65 mW | 30.66 mW | 30.67 mW |
 | Clock pin slew, typical | ≤ 150 ps | 68.6 ps | 100.0 ps | 100.0 ps | 100.0 ps |
 | Mutants | 26 of 30, 14 of 20 | 27, 18 (run 17: 17) | 27, 17 | 27, 18 | 27, 18 (run 25: 17) |
@@ -80,7 +80,6 @@ targets of the specification that the sign-off command does not measure.
 - 345 cells lie beyond the 150 µm reach of a spare register, the farthest at
   182.8 µm, since no free row near them holds the register and no cell of
   release 1.1 may move (design specification, section 13.4).
-- The kit's extra DRC rules have not been run on release 1.2.1's layout. One run was started and stopped so as to leave memory to the clean sign-off run, and release 1.2's layout passed them (run 24).
 
 Weaknesses stay as the design specification (sections 9.3, 9.4, 12.4, 14.6)
 and the integration notes (sections 10 and 13.1) give them. The bench sees

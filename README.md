@@ -69,7 +69,8 @@ which differs from release 1.2 only where its column says so.
 Releases 1.0.1 to 1.2 end `SIGNOFF PASS`. Release 1.2.1 ends `SIGNOFF OPEN`
 on one item that is a fault of the sign-off command: its `frozen` check
 counts the Metal1 enclosure of every new Via1 as a change of Metal1, which
-no metal-only change can avoid. The project's mask check
+no metal-only change can avoid, and signoff 1.6d gave the same 25 Via1
+again in run 26. The project's mask check
 (`scripts/check_masks`) stands in for it and finds every layer but Via1 to
 Via4 and Metal2 to Metal5 equal to release 1.2's (design specification,
 section 14.5). It stands in `signoff/pending` with its reason, as do two

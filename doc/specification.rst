@@ -2202,7 +2202,7 @@ table, and each prints its own ``CASE`` line.
        next read latches ``fault`` and counts it.
    * - A fault under the lock
      - Reinit and ECC_INJECT refused, ``fault`` and ECC_UNCORRECTED kept
-       over a whole interval, then a core reset and its sweep clear
+       to the end of the interval, then a core reset and its sweep clear
        ``fault``, both counts and ``lock``.
    * - A refused coefficient write and the write buffer
      - Three passes back to back with one coefficient write in the first:

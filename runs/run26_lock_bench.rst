@@ -135,25 +135,28 @@ optimization and with eight jobs, which cuts a flush build from 645 s to
 clean checkout with an empty HOME at eight threads then ended ``ci: 11
 passed, 0 failed`` in 1,750 s on commit ``b152c57``, beside testbench runs
 of the lock cases, and in 1,503 s (25 minutes) on commit ``d831215``, which
-adds those cases, alone on the machine. Commit ``f340b13`` had taken 45
-minutes alone. The steps are given in the following table.
+adds those cases, alone on the machine. A last run alone on commit
+``d304995``, whose changes after ``d831215`` are documents and the reason of
+a pending row, took 1,746 s (29 minutes), so the whole varies by about 4
+minutes from run to run on the same machine. Commit ``f340b13`` had taken 45 minutes alone. The steps
+are given in the following table.
 
-===========  ===========  ===========  ===========
-Step         ``f340b13``  ``b152c57``  ``d831215``
-===========  ===========  ===========  ===========
-xcheck       2 s          1 s          1 s
-final        337 s        312 s        274 s
-equiv        31 s         27 s         25 s
-early        109 s        98 s         78 s
-check        11 s         14 s         9 s
-layout       583 s        607 s        513 s
-eco          177 s        194 s        141 s
-eco-equiv    580 s        182 s        155 s
-spares       128 s        91 s         84 s
-lock         722 s        218 s        219 s
-function     357 s        322 s        290 s
-whole        45 min       1,750 s      1,503 s
-===========  ===========  ===========  ===========
+===========  ===========  ===========  ===========  ===========
+Step         ``f340b13``  ``b152c57``  ``d831215``  ``d304995``
+===========  ===========  ===========  ===========  ===========
+xcheck       2 s          1 s          1 s          2 s
+final        337 s        312 s        274 s        287 s
+equiv        31 s         27 s         25 s         24 s
+early        109 s        98 s         78 s         95 s
+check        11 s         14 s         9 s          12 s
+layout       583 s        607 s        513 s        642 s
+eco          177 s        194 s        141 s        164 s
+eco-equiv    580 s        182 s        155 s        175 s
+spares       128 s        91 s         84 s         99 s
+lock         722 s        218 s        219 s        242 s
+function     357 s        322 s        290 s        301 s
+whole        45 min       1,750 s      1,503 s      1,746 s
+===========  ===========  ===========  ===========  ===========
 
 The function step runs beside the others, so it adds nothing to the whole.
 

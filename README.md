@@ -103,10 +103,11 @@ floorplan and scan check, the layout checks of the routed design, release
 spare check, and release 1.2.1's metal-only stage with its spare check,
 scan flush and proof; the function checks of sign-off run beside them. Its
 last line counts the steps passed and failed, and a miss in
-`signoff/pending` counts as open. On a clean checkout of commit `d831215` with an
-empty HOME, alone on the machine at eight threads, it ended `ci: 11 passed,
-0 failed` in 25 minutes (run 26), within its aim of 30. The slowest steps
-are the layout checks (513 s) and the layout flow (274 s).
+`signoff/pending` counts as open. On clean checkouts of commits `d831215`
+and `d304995` with an empty HOME, alone on the machine at eight threads, it
+ended `ci: 11 passed, 0 failed` in 25 and 29 minutes (run 26), within its
+aim of 30. The slowest steps are the layout checks (513 to 642 s) and the
+layout flow (274 to 287 s), which vary most from run to run.
 
 `make signoff` builds the four releases and runs the project's own checks
 and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,

@@ -22,7 +22,7 @@ FLOW_COMMON  = flow/setup.tcl $(PNR_TOOL_FILES)
 include tools/equiv.mk
 
 .PHONY: all synth synth-lanes8 eco-tree eco-synth floorplan pdn scan place cts route eco final views \
-        image picture loops early check ci clean FORCE
+        image picture loops early check inject-check inject-miss ci clean FORCE
 
 all: final views
 
@@ -334,6 +334,42 @@ xcheck:
 	$(call FOUR_STATE_SIM,$(XCHECK_DIR)/xcheck.f,xcheck_tb,$(XCHECK_SEED)) \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -n 30 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep 'xcheck: PASS' $(XCHECK_DIR)/xcheck.log
+
+# ECC_INJECT writes that disarm a bank (interface specification, section
+# 4.4), run on the RTL that a design description lists. The log's folder is
+# named after the folder of the description.
+INJECT_DESIGN  ?= build/$(DESIGN_NAME)_2p0/design.json
+INJECT_NAME     = $(notdir $(patsubst %/,%,$(dir $(INJECT_DESIGN))))
+INJECT_DIR     ?= build/checks/inject_$(INJECT_NAME)
+INJECT_BENCH    = tests/inject_disarm_tb.sv
+INJECT_SEED    ?= 1
+INJECT_THREADS ?= 2
+
+# File list: a description's RTL, the SRAM models, the clock gate and the bench
+INJECT_FILES = python3 -c 'import json, os, sys; print("\n".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))["files"]))' $(1); \
+  printf '%s\n' $(SRAM_MODELS) $(abspath sim/sg13g2_slgcp_1.sv $(INJECT_BENCH))
+
+inject-check: $(INJECT_DESIGN)
+	rm -f $(INJECT_DIR)/inject.f $(INJECT_DIR)/inject.log
+	mkdir -p $(INJECT_DIR)
+	{ $(call INJECT_FILES,$(INJECT_DESIGN)); } > $(INJECT_DIR)/inject.f
+	$(call FOUR_STATE_SIM_THREADS,$(INJECT_DIR)/inject.f,inject_disarm_tb,$(INJECT_SEED),$(INJECT_THREADS)) \
+	  > $(INJECT_DIR)/inject.log 2>&1 || { tail -n 30 $(INJECT_DIR)/inject.log; exit 1; }
+	grep -x 'inject_disarm: PASS' $(INJECT_DIR)/inject.log
+
+# Release 1.2.1 keeps a bank armed through a later ECC_INJECT write, so the
+# bench must fail there, each case only on the injection of bank 2 word 1
+# that its second ECC_INJECT write cancels.
+INJECT_MISS_DIR = build/checks/inject_$(DESIGN_NAME)_$(LOCK_NAME)
+
+inject-miss: $(LOCK_DESIGN)
+	rm -f $(INJECT_MISS_DIR)/inject.f $(INJECT_MISS_DIR)/inject.log
+	mkdir -p $(INJECT_MISS_DIR)
+	{ $(call INJECT_FILES,$(LOCK_DESIGN)); } > $(INJECT_MISS_DIR)/inject.f
+	if $(call FOUR_STATE_SIM_THREADS,$(INJECT_MISS_DIR)/inject.f,inject_disarm_tb,$(INJECT_SEED),$(INJECT_THREADS)) \
+	  > $(INJECT_MISS_DIR)/inject.log 2>&1; then echo "inject-miss: the bench passed on release 1.2.1"; exit 1; fi
+	grep -E '^inject_disarm: case 1 FAIL: bank 2 word 1 injected \([^;]*\)$$' $(INJECT_MISS_DIR)/inject.log
+	grep -E '^inject_disarm: case 2 FAIL: bank 2 word 1 injected \([^;]*\)$$' $(INJECT_MISS_DIR)/inject.log
 
 # Every scan chain of the final netlist flushes at its described length
 scan-flush: $(BUILD_DIR)/final/$(DB)

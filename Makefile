@@ -14,6 +14,12 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SYNTH_SDC    = constraints/sarm_func.sdc
 ALL_SDC      = constraints/sarm_func.sdc constraints/sarm_shift.sdc
 
+# Release 2.0 is laid out again from synthesis by the stages below, with
+# its own settings over these (make RELEASE=2p0), beside release 1.0.
+RELEASE ?= 1p0
+ifeq ($(RELEASE),2p0)
+export BUILD_DIR ?= build/$(DESIGN_NAME)_2p0
+endif
 export BUILD_DIR ?= build/$(DESIGN_NAME)
 SYNTH_DIR   ?= $(BUILD_DIR)/synth
 DB           = $(DESIGN_NAME).odb
@@ -101,9 +107,17 @@ include flow/eco_1p2.mk
 # Release 1.2.1: the configuration lock on release 1.2's spare cells
 include flow/eco_1p2p1.mk
 
+# Release 2.0: release 1.2.1's function in a low-power layout
+include flow/release_2p0.mk
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
+
+# Release 2.0's settings stand over those of release 1.0 and of the ECOs.
+ifeq ($(RELEASE),2p0)
+include flow/config_2p0.mk
+endif
 
 # stage, script, input files, settings
 define layout_stage
@@ -116,7 +130,14 @@ endef
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,pdn,pdn,$(BUILD_DIR)/floorplan/$(DB),$(PDN_SETTINGS)))
 $(eval $(call layout_stage,scan,scan,$(BUILD_DIR)/pdn/$(DB),$(SCAN_SETTINGS)))
-$(eval $(call layout_stage,place,place,$(BUILD_DIR)/scan/$(DB),$(PLACE_SETTINGS)))
+
+# Spare clusters fixed on the rows after scan stitching, where placement
+# starts from them
+ifeq ($(PLACE_START),spares)
+.PHONY: spares
+$(eval $(call layout_stage,spares,spares,$(BUILD_DIR)/scan/$(DB) flow/eco_common.tcl flow/spare_common.tcl,$(SPARES_SETTINGS)))
+endif
+$(eval $(call layout_stage,place,place,$(BUILD_DIR)/$(PLACE_START)/$(DB),$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,cts,cts,$(BUILD_DIR)/place/$(DB),$(CTS_SETTINGS)))
 $(eval $(call layout_stage,route,route,$(BUILD_DIR)/cts/$(DB),$(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,eco,eco,$(BUILD_DIR)/route/$(DB),$(ECO_SETTINGS)))
@@ -283,12 +304,15 @@ loops: $(BUILD_DIR)/final/$(DB) flow/loops.tcl
 	$(PNR_RUN) flow/loops.tcl > $(BUILD_DIR)/final/loops.log 2>&1 || { tail -n 5 $(BUILD_DIR)/final/loops.log; exit 1; }
 	cat $(BUILD_DIR)/final/reports/loops.txt
 
-# SRAMs, cells coloured by unit, the notch and the pins of a stage
+# SRAMs, cells coloured by unit, the notch and the pins of a stage, with
+# the spare cells marked where the spare stage ran
+SPARE_LIST = $(wildcard $(BUILD_DIR)/spares/reports/spares.txt)
+
 picture: $(BUILD_DIR)/$(IMAGE_STAGE)/$(DB) flow/picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_RUN) -r flow/picture.py \
 	  -rd def_file=$(BUILD_DIR)/$(IMAGE_STAGE)/$(DESIGN_NAME).def \
 	  -rd png_file=$(BUILD_DIR)/$(IMAGE_STAGE)/$(DESIGN_NAME)_floorplan.png \
-	  > $(BUILD_DIR)/$(IMAGE_STAGE)/picture.log 2>&1
+	  $(if $(SPARE_LIST),-rd spare_file=$(SPARE_LIST)) > $(BUILD_DIR)/$(IMAGE_STAGE)/picture.log 2>&1
 
 # Release 1.1's final layout with the ECO's cells marked in magenta
 picture-$(ECO_NAME): eco-$(ECO_NAME) flow/picture.py
@@ -310,9 +334,11 @@ early: $(BUILD_DIR)/place/$(DB)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/place/$(DESIGN_NAME).def \
 	  --out build/signoff/$(DESIGN_NAME).early
 
-# The project's own floorplan and scan checks of the placed design
+# The project's own floorplan and scan checks of the placed design, with
+# the spare registers off the chains where the spare stage ran
 check: $(BUILD_DIR)/place/$(DB)
-	python3 scripts/check_floorplan $(BUILD_DIR)/place/$(DESIGN_NAME).def flow/config.mk
+	python3 scripts/check_floorplan $(BUILD_DIR)/place/$(DESIGN_NAME).def flow/config.mk \
+	  $(if $(filter spares,$(PLACE_START)),--spares 'spare_*')
 
 # ----------------------------------------------------------------------------
 # Simulation checks

@@ -125,6 +125,10 @@ SCAN_SETTINGS = SCAN_CHAINS SCAN_BALANCE_PCT SCAN_LOCKUP_CELL \
 # Placement
 # ----------------------------------------------------------------------------
 
+# Stage that placement starts from: scan, or spares where the spare
+# clusters stand fixed first. The stage's input follows it, so the setting
+# stays out of PLACE_SETTINGS.
+export PLACE_START                = scan
 export PLACE_DENSITY              = 0.70
 export PORT_BUFFER_CELL           = sg13g2_buf_4
 # One tie for each run of flops within the fan-out limit and a short span

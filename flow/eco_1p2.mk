@@ -68,7 +68,7 @@ SPARE_SETTINGS = SPARE_MIX SPARE_REGISTER SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_HIG
 # Layout
 # ----------------------------------------------------------------------------
 
-$(SPARE_BUILD)/eco/inputs.sha256: FORCE flow/eco_spares.tcl flow/eco_common.tcl $(FLOW_COMMON) $(ALL_SDC) | $(SPARE_START)/$(DB)
+$(SPARE_BUILD)/eco/inputs.sha256: FORCE flow/eco_spares.tcl flow/eco_common.tcl flow/spare_common.tcl $(FLOW_COMMON) $(ALL_SDC) | $(SPARE_START)/$(DB)
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^) $(SPARE_START_FILES); \
 	   $(foreach setting,COMMON_SETTINGS $(COMMON_SETTINGS) $(SPARE_SETTINGS),echo '$(setting)=$($(setting))';) } > $@.new

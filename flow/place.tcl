@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
-load_stage scan
+load_stage $::env(PLACE_START)
 load_timing func
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -15,6 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # RESET_B tied high. Synthesis gives one tie for the whole die. Its loads
 # are taken in bands of rows, west to east, and each run of up to
 # TIE_FANOUT loads within TIE_SPAN gets a tie of its own at its centre.
+# Ties under dont_touch, those of the spare clusters, keep their loads.
 proc share_ties {master_name pin_name} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -24,7 +25,7 @@ proc share_ties {master_name pin_name} {
 
   set loads {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm $pin_name] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
     set sinks {}
@@ -92,7 +93,8 @@ share_ties sg13g2_tiehi L_HI
 share_ties sg13g2_tielo L_LO
 
 # The chains were stitched on a first placement, which this one refines.
-# Cells swell where routes crowd, at the pin edges of the SRAMs above all.
+# Cells swell where routes crowd, at the pin edges of the SRAMs above all,
+# and flow round the fixed spare clusters where the start has them.
 global_placement -incremental -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY)
 

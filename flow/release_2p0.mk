@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# release_2p0.mk : release 2.0, a low-power layout from synthesis
+# ----------------------------------------------------------------------------
+
+# Release 2.0 is release 1.2.1's function laid out anew. Its sources are
+# release 1.2.1's patched copy with the patches of eco/2p0/ on top, and its
+# layout runs the stages of release 1.0 in a build folder of its own, with
+# the settings of flow/config_2p0.mk over those of flow/config.mk.
+RELEASE_NAME      = 2p0
+RELEASE_BUILD    ?= build/$(DESIGN_NAME)_$(RELEASE_NAME)
+RELEASE_TREE      = $(RELEASE_BUILD)/tree
+RELEASE_PATCHES   = $(sort $(wildcard eco/$(RELEASE_NAME)/*.patch))
+RELEASE_DESIGN    = $(RELEASE_BUILD)/design.json
+RELEASE_FINAL     = $(RELEASE_BUILD)/final/$(DESIGN_NAME)_final
+RELEASE_FILES     = python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_DESIGN)
+
+.PHONY: release-tree release-synth release-place release-final release-check release-flush release-proof \
+        release-checks release-early release-picture
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+$(eval $(call input_hash,$(RELEASE_BUILD)/tree.sha256,$(ECO_SOURCES) $(ECO_PATCHES) $(LOCK_PATCHES) \
+  $(RELEASE_PATCHES) scripts/eco_design,))
+
+$(RELEASE_DESIGN): $(RELEASE_BUILD)/tree.sha256
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)
+	cp -r --parents $(ECO_SOURCES) $(RELEASE_TREE)
+	for patch in $(ECO_PATCHES) $(LOCK_PATCHES) $(RELEASE_PATCHES); do \
+	  patch -d $(RELEASE_TREE) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design $(RELEASE_TREE) > $@
+
+release-tree: $(RELEASE_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Synthesis and layout
+# ----------------------------------------------------------------------------
+
+# Every stage of the release runs in a make of its own, which reads the
+# release's settings and takes the patched copy's files as its RTL.
+RELEASE_MAKE = $(MAKE) --no-print-directory RELEASE=$(RELEASE_NAME) BUILD_DIR=$(RELEASE_BUILD) \
+  RTL_FILES="$$($(RELEASE_FILES))"
+
+release-synth: $(RELEASE_DESIGN)
+	$(RELEASE_MAKE) synth
+
+release-place: $(RELEASE_DESIGN)
+	$(RELEASE_MAKE) place
+
+release-final: $(RELEASE_DESIGN)
+	$(RELEASE_MAKE) final
+
+release-%-stage: $(RELEASE_DESIGN)
+	$(RELEASE_MAKE) $*

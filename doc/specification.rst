@@ -2307,3 +2307,144 @@ register, now 0.672 ns slower by the lock's two refusal gates and their
 wires. The run's record holds the rest (``runs/``). The kit's extra DRC
 rules found no marker on release 1.2's layout (run 24) or on release
 1.2.1's (run 26).
+
+15 Release 2.0: low-power layout
+================================
+
+Release 2.0 is release 1.2.1's function, trip record and configuration
+lock included, in a new layout made for lower power, in the same outline
+and with the same pins and pin order. Its RTL is release 1.2.1's patched
+RTL with the patches of ``eco/2p0/``, which ``make release-tree`` applies
+to a copy of the sources, and its layout runs the stages of release 1.0
+in a build folder of its own with the settings of ``flow/config_2p0.mk``
+over those of ``flow/config.mk``. Releases 1.0.1 to 1.2.1 stay as they
+are. The function changes in one point, the correction of section 15.4.
+
+15.1 Power of release 1.2.1
+---------------------------
+
+The measures of this release come from a breakdown of release 1.2.1's
+power in the sign-off workload of run 26 (30.67 mW at 114 MHz),
+``scripts/power_breakdown`` on that run's instance table, pin activity and
+final netlist (run 27). The power groups and units that it gives are given
+in the following table.
+
+=======================  ==========  =======================================
+Part                     Power (mW)  Main cause
+=======================  ==========  =======================================
+Sequential                   17.145  3,014 registers behind no clock gate
+                                     take 13.92 mW
+Clock                        10.581  908 buffers ahead of every gate take
+                                     8.97 mW
+Combinational                 2.404  lanes 1.21 mW, repair buffers 0.73 mW
+Macro                         0.537  coefficient SRAMs 0.26 mW
+Bank engines                 12.493  SRAM port registers and transport
+                                     pipes behind no gate
+Clock tree                    9.766  sinks that no gate stops
+Lanes                         2.855  behind their gates, clocked in 16%
+                                     of cycles
+=======================  ==========  =======================================
+
+A scan flop whose clock runs in every cycle takes about 4.6 µW in the
+workload, nearly all of it in its clock pin, whether or not its value
+changes. Behind a gate open in 3% of cycles it takes about 0.2 µW. The
+3,014 registers behind no gate hold 81% of the sequential power, and most
+of them load a changed value in fewer than 1% of cycles. The buffers ahead
+of every gate drive the clock pins of those registers, of the 470 gates
+and of the ten SRAMs in every cycle, while the 7,335 buffers behind gates
+take 0.77 mW. No SRAM is enabled in a cycle without a read or a write, and
+the 2,995 hold buffers take 0.03 mW, so neither calls for a measure.
+
+15.2 Measures
+-------------
+
+Each measure is given in the following table with the line of the
+breakdown that calls for it and its expected saving, written before the
+first layout of the release. A gated register is expected to take 0.07 µW
+plus 4.5 µW times the fraction of cycles in which its gate is open.
+
+====  =======================================  ==============================  =========
+ID    Breakdown line                           Change                          Saving
+====  =======================================  ==============================  =========
+P1    bank SRAM port registers: ``dout_q``,    each group behind a gate with   4.85 mW
+      ``din_q``, ``addr_q``, 1,104 registers,  its own load enable (read 1.7%,
+      5.04 mW                                  write 2.6%, any 4.3%)
+P2    coefficient SRAM port registers, 188     the same (read 8.2%, write      0.81 mW
+      registers, 0.88 mW                       2.0%, any 10.2%)
+P3    bank term, operand and micro-op          each data stage behind a gate   4.17 mW
+      transport pipes, 940 registers, 4.30 mW  opened by the valid bit of the
+                                               item that enters it
+P4    sequencer's modify pipe, 152 registers,  the same                        0.69 mW
+      0.72 mW
+P5    operand slot gates, 384 gates clocked    each bank's 48 slot gates       0.60 mW
+      in every cycle, 0.665 mW                 behind a gate opened by that
+                                               bank's operand write (0.2%)
+P6    clock buffers ahead of every gate,       a tree built for the sinks      4.00 mW
+      908 buffers, 8.97 mW, for 3,484 sinks    that P1 to P5 leave ahead of
+                                               every gate, about 800
+====  =======================================  ==============================  =========
+
+About 100 new gates, each clocked in every cycle, add about 0.17 mW, so
+the measures are expected to save 15.0 mW in all, from 30.67 to about
+15.7 mW. P1 to P4 take 10.5 mW from the sequential group, and P5 and P6
+4.4 mW from the clock group once the new gates are counted. P1, P2 and P5 keep every register's value in every cycle, since each
+group already loaded under the enable that now opens its gate. P3 and P4
+let a data stage hold its last value in a cycle in which no valid item
+enters it, where release 1.2.1 loaded whatever its input held, and every
+reader of such a stage takes it only with its valid bit (section 15.5).
+The expected saving of P6 takes about half of the tree's power ahead of
+the gates, since the trunk that reaches the gates and the SRAMs across the
+die stays.
+
+The breakdown also shows what is left alone. The lanes, the operand store's
+stages and the coefficient feed are gated already, and their combinational
+power falls in the pass, when the multipliers work. The registers behind no
+gate that P1 to P4 leave (about 650, 2.5 mW) each take less than 0.16 mW by
+group. The repair and hold buffers take 0.77 mW together.
+
+15.3 Targets
+------------
+
+``signoff/sarm_2p0.toml`` includes the locked limits and holds the goals of
+the release, set before its first sign-off run. Power in the same workload
+at the same period is at most 26.0 mW, 15% below release 1.2.1's 30.67 mW.
+Each power group that the measures change has a goal of its release 1.2.1
+figure less three quarters of the expected saving, which leaves a quarter
+of each saving for the error of the estimate. The goals are given in the
+following table.
+
+==========================  ===============  ================  ==========
+Figure                      Release 1.2.1    Expected saving   Goal
+==========================  ===============  ================  ==========
+``power_mw``                30.67            15.0              26.0
+``sequential_power_mw``     17.15            10.5              9.26
+``clock_power_mw``          10.58            4.4               7.26
+==========================  ===============  ================  ==========
+
+A ``[frozen]`` table on release 1.2.1's final DEF keeps the ports, pins,
+pin order and outline, so that the chip takes release 2.0 in the same
+place, and the hand-off LEF's pins and outline equal release 1.2.1's. Every
+target of release 1.0 holds, and the kit's extra DRC rules are run once on
+the final layout. Beyond them, the spare cells of section 13 are placed
+with the design from the start and every placed cell lies within 150 µm of
+a spare register, global routing ends with no overflow, and the slew at
+every clock pin of the tree is at most 150 ps at every corner and mode,
+measured by the project's own check on the final layout.
+
+15.4 Correction of ECC_INJECT
+-----------------------------
+
+In releases 1.0 to 1.2.1, an ECC_INJECT write that leaves ``armed`` 0, or
+arms another bank, does not disarm a bank that an earlier write armed, so
+that bank still injects at its next write of the armed word (section 14.6).
+The interface specification, section 4.4, injects only while ``armed`` is
+1. From release 2.0 on, every accepted ECC_INJECT write replaces the
+injection setting of every bank: a bank armed earlier is disarmed, and only
+the bank that the write names is armed, when its ``armed`` bit is 1. A
+write that the lock refuses changes nothing, as before.
+``tests/inject_disarm_tb.sv`` arms bank 2 and then writes ECC_INJECT with
+``armed`` 0, and in a second case arms bank 6, and checks that bank 2's
+next write of the armed word stores it unchanged, and that bank 6's
+injection does take effect. ``make inject-miss`` shows both cases failing
+on release 1.2.1's patched RTL, and ``make inject-check`` passes on release
+2.0's.

@@ -11,11 +11,13 @@ RELEASE_BUILD    ?= build/$(DESIGN_NAME)_$(RELEASE_NAME)
 RELEASE_TREE      = $(RELEASE_BUILD)/tree
 RELEASE_PATCHES   = $(sort $(wildcard eco/$(RELEASE_NAME)/*.patch))
 RELEASE_DESIGN    = $(RELEASE_BUILD)/design.json
+RELEASE_RTL_FILES = $(addprefix $(RELEASE_TREE)/,$(RTL_FILES))
+RELEASE_NETLIST   = $(RELEASE_BUILD)/synth/$(DESIGN_NAME)_synth.v
 RELEASE_FINAL     = $(RELEASE_BUILD)/final/$(DESIGN_NAME)_final
 RELEASE_FILES     = python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_DESIGN)
 
 .PHONY: release-tree release-synth release-place release-final release-check release-flush release-proof \
-        release-checks release-early release-picture
+        release-rtl-proof release-checks release-early release-picture
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -54,3 +56,20 @@ release-final: $(RELEASE_DESIGN)
 
 release-%-stage: $(RELEASE_DESIGN)
 	$(RELEASE_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Proof against release 1.2.1
+# ----------------------------------------------------------------------------
+
+# The synthesis netlist stands for release 2.0's RTL. It is proved equal to
+# that RTL, then to release 1.2.1's patched RTL with the registers of the
+# release's cut list left out of the comparison. No layout is needed, and
+# the netlist has no scan chains, so the scan outputs stay in both proofs.
+RELEASE_PROOF_DIR ?= build/equiv/$(DESIGN_NAME)_$(RELEASE_NAME)
+RELEASE_PROOF      = $(MAKE) --no-print-directory equiv BUILD_DIR=$(RELEASE_BUILD) EQUIV_NETLIST=$(RELEASE_NETLIST) \
+                     EQUIV_DROP= -o $(RELEASE_BUILD)/final/$(DB)
+
+release-rtl-proof: release-synth $(LOCK_DESIGN)
+	$(RELEASE_PROOF) EQUIV_DIR=$(RELEASE_PROOF_DIR)/own_rtl RTL_FILES="$(RELEASE_RTL_FILES)"
+	$(RELEASE_PROOF) EQUIV_DIR=$(RELEASE_PROOF_DIR)/rtl_$(LOCK_NAME) RTL_FILES="$(LOCK_RTL_FILES)" \
+	  EQUIV_CUTS=$(RELEASE_EQUIV_CUTS)

@@ -28,7 +28,7 @@ FLOW_COMMON  = flow/setup.tcl $(PNR_TOOL_FILES)
 include tools/equiv.mk
 
 .PHONY: all synth synth-lanes8 eco-tree eco-synth floorplan pdn scan place cts route eco final views \
-        image picture loops early check inject-check inject-miss ci clean FORCE
+        image picture loops early check clock-tree clock-slew inject-check inject-miss ci clean FORCE
 
 all: final views
 
@@ -241,7 +241,7 @@ $(HANDOFF_DIR)/signoff_report.json: $(SIGNOFF_SUMS)
 	cp $(SIGNOFF_DIR)/report.json $@
 
 # Clock insertion delay and port register skew, one corner a session
-$(HANDOFF_DIR)/work/clock_%.txt: $(SIGNOFF_SUMS) flow/clock_report.tcl flow/setup.tcl
+$(HANDOFF_DIR)/work/clock_%.txt: $(SIGNOFF_SUMS) flow/clock_report.tcl flow/clock_common.tcl flow/setup.tcl
 	CLOCK_CORNER=$* CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/$(SIGNOFF_CORNER_$*).spef CLOCK_REPORT=$@ \
 	  $(PNR_RUN) flow/clock_report.tcl > $(HANDOFF_DIR)/work/clock_$*.log 2>&1
 
@@ -293,6 +293,29 @@ handoff-views: $(VIEWS) $(TIMING_VIEWS) $(SPARE_TABLE)
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
+
+# Clock tree figures of a final layout at each corner, and the slew at every
+# clock pin of its trees at each corner and mode, on a sign-off run's
+# parasitics; the power of the clock cells comes from that run where it
+# measured power.
+CLOCK_SPEF_DIR   ?= $(SIGNOFF_DIR)/parasitics
+CLOCK_POWER_FILE  = $(wildcard $(SIGNOFF_DIR)/power/instances.tsv)
+CLOCK_SLEW_LIMIT ?= 0.150
+CLOCK_SLEW_SPEFS  = $(foreach corner,slow typ fast,$(corner) $(CLOCK_SPEF_DIR)/$(SIGNOFF_CORNER_$(corner)).spef)
+
+$(BUILD_DIR)/final/reports/clock_tree_%.txt: FORCE
+	CLOCK_CORNER=$* CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(SIGNOFF_CORNER_$*).spef CLOCK_REPORT=$@ \
+	  CLOCK_POWER=$(CLOCK_POWER_FILE) $(PNR_RUN) flow/clock_tree.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -n 5 $(@:.txt=.log); exit 1; }
+
+clock-tree: $(foreach corner,slow typ fast,$(BUILD_DIR)/final/reports/clock_tree_$(corner).txt)
+
+clock-slew:
+	CLOCK_SLEW_SPEFS="$(CLOCK_SLEW_SPEFS)" CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  CLOCK_SLEW_REPORT=$(BUILD_DIR)/final/reports/clock_slew.txt \
+	  $(PNR_RUN) flow/clock_slew.tcl > $(BUILD_DIR)/final/reports/clock_slew.log 2>&1 \
+	  || { tail -n 25 $(BUILD_DIR)/final/reports/clock_slew.log; exit 1; }
+	tail -n 1 $(BUILD_DIR)/final/reports/clock_slew.log
 
 IMAGE_STAGE ?= final
 
@@ -443,15 +466,17 @@ eco-frozen: eco-$(ECO_NAME)
 # ECO stage and the GDS, the early sign-off of the placed design, the
 # floorplan and scan checks, the layout checks of the routed design, the
 # proof that the final netlist equals the RTL, the spare stage with its
-# check, and the lock's metal-only stage with its spare check, scan flush
-# and proof. A miss that signoff/pending lists leaves its run OPEN. Each
-# ECO's scan flush and proof run side by side.
+# check, and the lock's metal-only stage with its spare check, scan flush,
+# proof and the injection case's miss on release 1.2.1's RTL. A miss that
+# signoff/pending lists leaves its run OPEN. Each ECO's scan flush and
+# proof run side by side.
 CI_STEPS = xcheck final equiv early check layout eco eco-equiv spares lock
 
-# The function checks of sign-off (bench, coverage and mutants) share
-# nothing with the layout, so they run beside the other steps, and their
-# log follows at the end.
-CI_BESIDE = function
+# The function checks of sign-off (bench, coverage and mutants) and release
+# 2.0, which is laid out anew, share nothing with release 1.0's layout and
+# its ECOs, so they run beside the other steps, and their logs follow at
+# the end.
+CI_BESIDE = function release
 CI_LOG    = build/ci
 
 ci:
@@ -501,6 +526,19 @@ ci-spares: spare-check
 
 ci-lock:
 	$(MAKE) --no-print-directory -j 2 eco-$(LOCK_NAME)-check
+	$(MAKE) --no-print-directory inject-miss
+
+# Release 2.0 through detailed routing and the GDS, its early sign-off, the
+# floorplan, scan and spare checks of its placed design, the proof of its
+# final netlist against its RTL, and the injection case. The steps run one
+# after another, since each make of the release rewrites its stages' hash
+# files.
+ci-release:
+	$(MAKE) --no-print-directory release-final
+	$(MAKE) --no-print-directory release-early
+	$(MAKE) --no-print-directory release-check
+	$(MAKE) --no-print-directory release-proof
+	$(MAKE) --no-print-directory inject-check INJECT_DESIGN=$(RELEASE_DESIGN)
 
 ci-layout: final
 	signoff run signoff/$(DESIGN_NAME).toml --only macros,grid,routing,slack \

@@ -73,3 +73,42 @@ release-rtl-proof: release-synth $(LOCK_DESIGN)
 	$(RELEASE_PROOF) EQUIV_DIR=$(RELEASE_PROOF_DIR)/own_rtl RTL_FILES="$(RELEASE_RTL_FILES)"
 	$(RELEASE_PROOF) EQUIV_DIR=$(RELEASE_PROOF_DIR)/rtl_$(LOCK_NAME) RTL_FILES="$(LOCK_RTL_FILES)" \
 	  EQUIV_CUTS=$(RELEASE_EQUIV_CUTS)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The spares of a new layout are held to the reach itself, 150 um, and not
+# to the best that a fixed placement allows.
+RELEASE_SPARE_ARGS = flow/config_2p0.mk flow/config.mk \
+  --lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(ECO_PLATFORM)/lef/$(SRAM_MACRO).lef \
+  --bound 150 --clock clk --clock hclk
+
+# Floorplan and scan targets of the placed design, with the spare registers
+# off the chains, and the spare mix, ties and reach
+release-check: release-place
+	python3 scripts/check_floorplan $(RELEASE_BUILD)/place/$(DESIGN_NAME).def flow/config.mk --spares 'spare_*'
+	python3 scripts/check_spares $(RELEASE_BUILD)/place/$(DESIGN_NAME).def $(RELEASE_SPARE_ARGS)
+
+# Constraints and taps of the placed design
+release-early: release-place
+	signoff run signoff/$(DESIGN_NAME)_$(RELEASE_NAME).toml --early $(RELEASE_BUILD)/place/$(DESIGN_NAME).def \
+	  --out build/signoff/$(DESIGN_NAME)-$(RELEASE_NAME).early
+
+# The final netlist against release 2.0's RTL, and every chain flushed
+release-proof: release-final
+	$(MAKE) --no-print-directory equiv BUILD_DIR=$(RELEASE_BUILD) EQUIV_DIR=build/equiv/$(DESIGN_NAME)_$(RELEASE_NAME)_final \
+	  RTL_FILES="$(RELEASE_RTL_FILES)" -o $(RELEASE_BUILD)/final/$(DB)
+
+release-flush: release-final
+	scripts/scan_flush $(RELEASE_FINAL).v $(RELEASE_BUILD)/scan/chains.txt $(RELEASE_BUILD)/checks/scan
+
+# The routed design's floorplan targets and spares, the four-state reset run
+# on the patched RTL, the loop report and the injection case
+release-checks: release-proof release-flush
+	python3 scripts/check_floorplan $(RELEASE_FINAL).def flow/config.mk --routed --spares 'spare_*'
+	python3 scripts/check_spares $(RELEASE_FINAL).def $(RELEASE_SPARE_ARGS)
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(RELEASE_RTL_FILES)" XCHECK_BENCH=$(RELEASE_TREE)/tests/xcheck_tb.sv \
+	  XCHECK_DIR=build/checks/xcheck_$(RELEASE_NAME)
+	$(MAKE) --no-print-directory loops BUILD_DIR=$(RELEASE_BUILD) -o $(RELEASE_BUILD)/final/$(DB)
+	$(MAKE) --no-print-directory inject-check INJECT_DESIGN=$(RELEASE_DESIGN)

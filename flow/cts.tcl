@@ -28,7 +28,7 @@ foreach iterm [$clock_net getITerms] {
 # Clusters of the fan-out limit at the leaves, since the IHP Liberty allows
 # no more on clock nets either.
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 

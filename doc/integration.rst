@@ -1017,12 +1017,13 @@ latched ``fault`` is cleared only by a core reset, because the sweep that
 CTRL.reinit would start is refused.
 
 An injection armed before the lock is still performed by its bank's next
-write, so software should not arm one before it sets the lock. In every
-release, a write to ECC_INJECT does not disarm a bank that an earlier write
-armed, whether it writes ``armed`` 0 or arms another bank, so that bank's
-next write to its word still injects, while ``armed`` may read 0. Only that
-write or a core reset ends it (design specification, section 14.6; found by
-reading the RTL, not run).
+write, so software should not arm one before it sets the lock. In releases
+1.0 to 1.2.1, a write to ECC_INJECT does not disarm a bank that an earlier
+write armed, whether it writes ``armed`` 0 or arms another bank, so that
+bank's next write to its word still injects, while ``armed`` may read 0.
+Only that write or a core reset ends it. The injection case of ``tests/``
+shows this on release 1.2.1 (``make inject-miss``), and release 2.0 corrects
+it (section 14).
 
 13.2 Spare cells
 ----------------

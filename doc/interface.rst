@@ -271,6 +271,13 @@ the word address [9:0], the bank [12:10], bit a [21:16], bit b [29:24],
 that bank to that address stores the word with bit a inverted, and bit b as
 well when ``double`` is 1. ``armed`` then reads 0.
 
+Each accepted ECC_INJECT write replaces the setting: a bank that an earlier
+write armed is disarmed, and only the bank that the write names is armed,
+when its ``armed`` bit is 1. This holds from release 2.0 on. In releases
+1.0 to 1.2.1 a bank stays armed through a later ECC_INJECT write, whether
+that write leaves ``armed`` 0 or arms another bank, until its next write of
+the armed word or a core reset.
+
 The next read of a word with one bit in error corrects it, uses the
 corrected value, writes the word back corrected and counts one in
 ECC_CORRECTED. A read of a word with two bits in error counts one in

@@ -2265,9 +2265,10 @@ A write to ECC_INJECT with ``armed`` 0 clears the ``armed`` bit that
 software reads, but the bank that an earlier write armed stays armed, so
 its next write to that word still injects. A write that arms another bank
 leaves the first armed in the same way, and the first bank's injection
-then clears ``armed`` while the second is still pending. The interface
-specification, section 4.4, gives no outcome for either write. This was
-found by reading the RTL of every release and has not been run.
+then clears ``armed`` while the second is still pending. This was found
+by reading the RTL of every release. The injection case of section 15.4
+shows both writes injecting on release 1.2.1, and the interface
+specification, section 4.4, now gives the outcome that release 2.0 meets.
 
 14.7 Results
 ------------

@@ -18,6 +18,9 @@ export POST_ROUTE_HOOK_TCL = tools/hooks/post_route.tcl
 # Hook that the ECO stage sources where the routed database misses a margin
 export ECO_HOOK_TCL       = tools/hooks/eco.tcl
 
+# Hook that the stage power script sources for laypnr's workload simulation
+export STAGE_POWER_HOOK_TCL = tools/hooks/stage_power.tcl
+
 # Pictures, the GDS merge and hand-off checks run on open tools
 OPENROAD_RUN   = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 TIMER_RUN      = sta -no_init -exit

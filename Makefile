@@ -265,7 +265,7 @@ views: $(VIEWS)
 clock-report: $(HANDOFF_DIR)/clock_report.txt
 
 # The views of every release, each held to itself by the view check
-handoff: handoff-views handoff-$(ECO_NAME) handoff-$(SPARE_NAME) handoff-$(LOCK_NAME)
+handoff: handoff-views handoff-$(ECO_NAME) handoff-$(SPARE_NAME) handoff-$(LOCK_NAME) handoff-$(RELEASE_NAME)
 
 # Release 1.1's views come from the ECO's layout and its own sign-off run,
 # through the same rules; the ECO's final database is built already.
@@ -420,6 +420,9 @@ inject-miss: $(LOCK_DESIGN)
 	grep -E '^inject_disarm: case 1 FAIL: bank 2 word 1 injected \([^;]*\)$$' $(INJECT_MISS_DIR)/inject.log
 	grep -E '^inject_disarm: case 2 FAIL: bank 2 word 1 injected \([^;]*\)$$' $(INJECT_MISS_DIR)/inject.log
 
+# Workload port trace and the power of stage databases
+include flow/power.mk
+
 # Every scan chain of the final netlist flushes at its described length
 scan-flush: $(BUILD_DIR)/final/$(DB)
 	scripts/scan_flush $(BUILD_DIR)/final/$(DESIGN_NAME)_final.v \
@@ -431,15 +434,19 @@ scan-flush: $(BUILD_DIR)/final/$(DB)
 
 # The GDS and hand-off views, the project's own checks and the loop slack
 # report, then the whole sign-off of each release; SIGNOFF_ARGS may add
-# --record or --release. The four runs go one after another, since one
-# whole run took up to 29 GB of this machine's 47 GB (run 22).
+# --record or --release. The five runs go one after another, since one
+# whole run took up to 29 GB of this machine's 47 GB (run 22). Release
+# 2.0's clock pin slew is measured on its sign-off run's parasitics.
 SIGNOFF_ARGS ?=
 
-signoff: final views xcheck scan-flush equiv check loops eco-checks spare-checks lock-checks
+signoff: final views xcheck scan-flush equiv check loops eco-checks spare-checks lock-checks \
+         release-checks release-rtl-proof
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(ECO_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(SPARE_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(LOCK_NAME).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(DESIGN_NAME)_$(RELEASE_NAME).toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory release-clock
 
 # The project's own checks of release 1.1: floorplan and scan targets, the
 # four-state reset run on the patched RTL, the loop report, the scan flush

@@ -157,11 +157,16 @@ PLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER_CELL TIE_FANOUT TIE_SPAN DESIGN_REPAI
 export CTS_BUFFERS                = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE           = 8
 export CTS_CLUSTER_DIAMETER       = 60
+# Share of a tree cell's capacitance limit that it may drive; the tree
+# builder's own in release 1.0
+export CTS_MAX_CAP_DERATE         =
+# A gate's only buffer moved beside the gate after the tree is built
+export CTS_BUFFER_AT_GATE         = 0
 export SRAM_CLOCK_ADVANCE         = 1.0
 export SRAM_CLOCK_BUFFER          = sg13g2_buf_8
 export HOLD_SLACK_MARGIN          = 0.10
 
-CTS_SETTINGS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER DESIGN_REPAIR_MARGIN \
+CTS_SETTINGS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_CAP_DERATE CTS_BUFFER_AT_GATE DESIGN_REPAIR_MARGIN \
   SETUP_SLACK_MARGIN TNS_END_PERCENT SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER \
   HOLD_SLACK_MARGIN
 
@@ -173,10 +178,13 @@ export MIN_ROUTING_LAYER          = Metal2
 export MAX_ROUTING_LAYER          = Metal5
 # Tracks kept in reserve for detailed routing, by layer
 export ROUTING_LAYER_ADJUSTMENTS  = Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.20
+# Global routing of every net after the repair on global routes, in place
+# of incremental routing of the changed nets
+export ROUTE_AGAIN_AFTER_REPAIR   = 0
 export ANTENNA_CELL               = sg13g2_antennanp
 export ANTENNA_ITERATIONS         = 5
 
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS \
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ROUTE_AGAIN_AFTER_REPAIR \
   DESIGN_REPAIR_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN \
   ANTENNA_CELL ANTENNA_ITERATIONS
 

@@ -46,3 +46,35 @@ export SPARE_DENSE_UNITS          = u_control.* u_compute.u_margin.*
 
 SPARES_SETTINGS = SPARE_MIX SPARE_REGISTER SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_HIGH_PINS \
   SPARE_PITCH SPARE_DENSE_PITCH SPARE_REACH SPARE_DENSE_UNITS TIE_FANOUT MACRO_PLACE_HALO
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The spares take 2.8% of the cells and 4.5% more wire in placement, and
+# release 2.0's global routing ended 1 to 4 tracks over its reserve at a
+# density of 0.70, at places that moved from run to run (run 28). A lower
+# target spreads the cells further.
+export PLACE_DENSITY              = 0.65
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The clock pins' slew is held to 150 ps at the slow corner. A buf_2 drives
+# over 180 ps into a few leaf buffers across a cluster there, so the tree
+# is built of buf_4 and larger, and no tree cell drives more than 4% of its
+# capacitance limit (48 fF on a buf_4, about 100 ps at the slow corner
+# before the wire). The kit's one clock gate drives its first buffer over
+# up to 180 ps of wire, so that buffer stands beside the gate (run 28).
+export CTS_BUFFERS                = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MAX_CAP_DERATE         = 0.04
+export CTS_BUFFER_AT_GATE         = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Incremental routing after the repair keeps the overflow of the first
+# routes, so every net is routed again.
+export ROUTE_AGAIN_AFTER_REPAIR   = 1

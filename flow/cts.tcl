@@ -25,12 +25,21 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# The kit's Liberty allows a slew of 2.5 ns, so a release that bounds its
+# clock pin slew also bounds the load of each new tree cell, as a share of
+# the cell's capacitance limit.
+set tree_options {}
+if {$::env(CTS_MAX_CAP_DERATE) ne ""} {
+  lappend tree_options -sink_buffer_max_cap_derate $::env(CTS_MAX_CAP_DERATE)
+}
+
 # Clusters of the fan-out limit at the leaves, since the IHP Liberty allows
 # no more on clock nets either.
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  {*}$tree_options
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -114,6 +123,30 @@ foreach iterm $sram_clocks {
   incr index
 }
 global_connect
+
+# ----------------------------------------------------------------------------
+# Buffers at the gates
+# ----------------------------------------------------------------------------
+
+# A clock gate of the kit comes in one size, and its output is weak. Where
+# a gate drives its branch through one buffer, that buffer moves beside the
+# gate, so that the gate drives a short wire and the buffer the long one.
+if {$::env(CTS_BUFFER_AT_GATE)} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm GCLK]]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    incr moved
+  }
+  puts "cts: $moved buffers moved beside their clock gates"
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -36,8 +36,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Incremental routing reroutes only the nets that the repair changed, and
+# keeps the overflow that the first routes left. A release that allows no
+# overflow routes every net again instead.
+if {$::env(ROUTE_AGAIN_AFTER_REPAIR)} {
+  global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose
+} else {
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+}
 
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
 check_placement

@@ -17,7 +17,7 @@ RELEASE_FINAL     = $(RELEASE_BUILD)/final/$(DESIGN_NAME)_final
 RELEASE_FILES     = python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_DESIGN)
 
 .PHONY: release-tree release-synth release-place release-final release-check release-flush release-proof \
-        release-rtl-proof release-checks release-early release-picture
+        release-rtl-proof release-checks release-early release-picture release-clock handoff-$(RELEASE_NAME)
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -112,3 +112,36 @@ release-checks: release-proof release-flush
 	  XCHECK_DIR=build/checks/xcheck_$(RELEASE_NAME)
 	$(MAKE) --no-print-directory loops BUILD_DIR=$(RELEASE_BUILD) -o $(RELEASE_BUILD)/final/$(DB)
 	$(MAKE) --no-print-directory inject-check INJECT_DESIGN=$(RELEASE_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Clock tree and hand-off
+# ----------------------------------------------------------------------------
+
+# Clock tree figures and the clock pin slew at every corner and mode, on the
+# parasitics of release 2.0's own sign-off run
+RELEASE_SIGNOFF_DIR = build/signoff/$(DESIGN_NAME)-$(RELEASE_NAME)
+
+release-clock: $(RELEASE_SIGNOFF_DIR)/report.json
+	$(MAKE) --no-print-directory clock-tree clock-slew BUILD_DIR=$(RELEASE_BUILD) SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR)
+
+$(RELEASE_SIGNOFF_DIR)/report.json:
+	$(MAKE) signoff
+
+# Release 2.0's views, with the spare table, from its layout and its own
+# sign-off run
+$(RELEASE_BUILD)/handoff/spares.csv: $(RELEASE_FINAL).gds scripts/check_spares
+	@mkdir -p $(@D)
+	python3 scripts/check_spares $(RELEASE_FINAL).def $(RELEASE_SPARE_ARGS) --table $@ > $(RELEASE_BUILD)/handoff/spares.log
+
+$(RELEASE_FINAL).gds:
+	$(MAKE) --no-print-directory release-final
+
+handoff-$(RELEASE_NAME): release-final $(RELEASE_SIGNOFF_DIR)/report.json $(RELEASE_BUILD)/handoff/spares.csv
+	$(MAKE) --no-print-directory handoff-views BUILD_DIR=$(RELEASE_BUILD) SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR) \
+	  SPARE_TABLE=$(RELEASE_BUILD)/handoff/spares.csv -o $(RELEASE_BUILD)/final/$(DB)
+
+# Release 2.0's final layout with its spare cells marked
+release-picture: release-final $(RELEASE_BUILD)/handoff/spares.csv
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_RUN) -r flow/picture.py \
+	  -rd def_file=$(RELEASE_FINAL).def -rd png_file=$(RELEASE_BUILD)/final/$(DESIGN_NAME)_2p0.png \
+	  -rd spare_file=$(RELEASE_BUILD)/handoff/spares.csv > $(RELEASE_BUILD)/final/picture.log 2>&1

@@ -2364,26 +2364,26 @@ breakdown that calls for it and its expected saving, written before the
 first layout of the release. A gated register is expected to take 0.07 µW
 plus 4.5 µW times the fraction of cycles in which its gate is open.
 
-====  =======================================  ==============================  =========
-ID    Breakdown line                           Change                          Saving
-====  =======================================  ==============================  =========
-P1    bank SRAM port registers: ``dout_q``,    each group behind a gate with   4.85 mW
-      ``din_q``, ``addr_q``, 1,104 registers,  its own load enable (read 1.7%,
-      5.04 mW                                  write 2.6%, any 4.3%)
-P2    coefficient SRAM port registers, 188     the same (read 8.2%, write      0.81 mW
-      registers, 0.88 mW                       2.0%, any 10.2%)
-P3    bank term, operand and micro-op          each data stage behind a gate   4.17 mW
-      transport pipes, 940 registers, 4.30 mW  opened by the valid bit of the
-                                               item that enters it
-P4    sequencer's modify pipe, 152 registers,  the same                        0.69 mW
+====  =========================================  ==================================  =========
+ID    Breakdown line                             Change                              Saving
+====  =========================================  ==================================  =========
+P1    bank SRAM port registers: ``dout_q``,      each group behind a gate with its   4.85 mW
+      ``din_q``, ``addr_q``, 1,104 registers,    own load enable (read 1.7%, write
+      5.04 mW                                    2.6%, any 4.3%)
+P2    coefficient SRAM port registers, 188       the same (read 8.2%, write 2.0%,    0.81 mW
+      registers, 0.88 mW                         any 10.2%)
+P3    bank term, operand and micro-op            each data stage behind a gate       4.17 mW
+      transport pipes, 940 registers, 4.30 mW    opened by the valid bit of the
+                                                 item that enters it
+P4    sequencer's modify pipe, 152 registers,    the same                            0.69 mW
       0.72 mW
-P5    operand slot gates, 384 gates clocked    each bank's 48 slot gates       0.60 mW
-      in every cycle, 0.665 mW                 behind a gate opened by that
-                                               bank's operand write (0.2%)
-P6    clock buffers ahead of every gate,       a tree built for the sinks      4.00 mW
-      908 buffers, 8.97 mW, for 3,484 sinks    that P1 to P5 leave ahead of
-                                               every gate, about 800
-====  =======================================  ==============================  =========
+P5    operand slot gates, 384 gates clocked      each bank's 48 slot gates behind    0.60 mW
+      in every cycle, 0.665 mW                   a gate opened by that bank's
+                                                 operand write (0.2%)
+P6    clock buffers ahead of every gate,         a tree built for the sinks that     4.00 mW
+      908 buffers, 8.97 mW, for 3,484 sinks      P1 to P5 leave ahead of every
+                                                 gate, about 800
+====  =========================================  ==================================  =========
 
 About 100 new gates, each clocked in every cycle, add about 0.17 mW, so
 the measures are expected to save 15.0 mW in all, from 30.67 to about
@@ -2396,6 +2396,16 @@ reader of such a stage takes it only with its valid bit (section 15.5).
 The expected saving of P6 takes about half of the tree's power ahead of
 the gates, since the trunk that reaches the gates and the SRAMs across the
 die stays.
+
+P5 was taken out after the first layout of the release (run 28). The
+equivalence checker could not relate the operand slot registers behind two
+gates to release 1.2.1's behind one, and its proof against release 1.2.1
+(section 15.5) ended with no answer and 8,654 registers unrelated, as it
+did again with the checker reading clock gates as enables. Those
+registers hold the same value in every cycle as in release 1.2.1, so they
+may not be left out of that proof, and the measure went instead. Without
+P5 the expected saving is 14.4 mW, to about 16.3 mW, and the goals of
+section 15.3 stay as they were set before the first run.
 
 The breakdown also shows what is left alone. The lanes, the operand store's
 stages and the coefficient feed are gated already, and their combinational
@@ -2449,3 +2459,127 @@ next write of the armed word stores it unchanged, and that bank 6's
 injection does take effect. ``make inject-miss`` shows both cases failing
 on release 1.2.1's patched RTL, and ``make inject-check`` passes on release
 2.0's.
+
+15.5 RTL and its proof
+----------------------
+
+``eco/2p0/01_power_rtl.patch`` carries P1 to P4. The SRAM wrapper puts its
+address, write data and mask, and read data registers behind three gates
+enabled by the loads that they already had, so the read data register's D
+pin takes the SRAM output with no multiplexer in front. The register stage
+module takes a parameter that gives each data stage a gate of its own,
+opened by the valid bit of the item that enters it, and the term, operand
+and micro-op pipes of the banks and the sequencer's modify pipe use it. The
+term pipe gets a valid bit from the outer-product unit, which it lacked.
+The banks' micro-op stages were eight equal copies that synthesis merged
+into one, so bank 0 alone keeps them and every bank reads them.
+``eco/2p0/02_inject_disarm_rtl.patch`` carries the correction of section
+15.4. Every accepted ECC_INJECT write sends a replace pulse down a pipe of
+its own to each bank, which clears the bank's ``armed``, and an arm in the
+same cycle wins. A completion that arrives within seven cycles of the write
+comes from the old setting and is dropped, so it cannot clear the new
+``armed`` bit. Synthesis gives 96,519 cells, 20,843 registers and 540
+clock gates, against release 1.2.1's 99,927, 20,835 and 472.
+
+``make release-rtl-proof`` proves release 2.0's RTL equal to release
+1.2.1's patched RTL in two steps, since the equivalence checker takes no
+RTL as its candidate. Release 2.0's synthesis netlist is first proved equal
+to its own RTL, and then to release 1.2.1's RTL with the registers of the
+following table cut to inputs common to both designs, as listed in the
+checker's cut file. Both proofs take registers as free, as the final
+netlist's proof does, since synthesis merges copies of registers.
+
+==============================================  ======  ==========================================
+Registers                                       Bits    Why no output sees a difference
+==============================================  ======  ==========================================
+``g_bank[0..7].u_term.stage_q[0..1]``           400     a bank adds the term only in the A stage of
+                                                        a micro-op with ``add_term``, and the term
+                                                        held since the last one is the one it loads
+``g_bank[0..7].u_operand.stage_q[0..1]``        464     the operand store writes a slot only with
+                                                        ``opw_valid``
+``g_bank[*].u_bus.stage_q[0..1]``               76      a bank reads the micro-op fields only under
+                                                        ``read_valid`` or ``modify_valid``
+``u_seq.u_modify.stage_q[0..3]``                152     the last stage is read only with
+                                                        ``modify_valid``
+``g_bank[0..7].u_bank.armed_q``,                9       changed by the correction
+``u_regs.inject_armed_q``
+==============================================  ======  ==========================================
+
+That no output sees the held values of the four pipes rests on reading
+their readers and on the locked bench, the four-state reset run and the
+scan flush, which pass on release 2.0, not on a proof. The gate enables of
+the cut stages are therefore proved by no proof either. A copy with the
+term pipe's second stage opened by the first stage's valid bit failed all
+twelve runs of the bench, and a copy with the SRAM address gate opened by
+reads alone failed the proof. A bank armed before a write still injects in
+the three cycles that the write's replace pulse takes to reach it, as an
+arm always has, and the seven cycles of the dropped completion follow the
+depths of the arm and return pipes, which must change with them.
+
+15.6 Layout
+-----------
+
+Release 2.0 keeps release 1.0's outline, SRAM places, pins, power grid and
+scan chains, and its stages and scripts, with the settings of
+``flow/config_2p0.mk`` over release 1.0's. The spare clusters of section
+13 stand on the rows before placement (``flow/spares.tcl``): a board of
+130 µm over the core and of 92 µm over the control port and the margin
+unit, each site moved off the SRAMs, halos, notch and blockages to the
+nearest free rows, and more clusters where a row was left beyond the
+reach. They are fixed and kept from the ties' sharing, the repairs, the
+chains and the tree, and placement flows round them.
+
+The tree is built from the breakdown of the first layout (run 28). The
+gates are placed by their registers, and nearly all of them stand at the
+end of a branch ahead of which the tree runs in every cycle, so the tree
+ahead of the gates is kept small and strong. It takes buf_4 and larger
+cells only, each driving at most a share of its capacitance limit, and
+each gate's first buffer stands beside the gate, since the kit's one gate
+size drives a long wire slowly. Hold is repaired on the tree so built.
+Placement aims at a density of 0.65, and every net is routed again after
+the repair on global routes. The trials behind each setting are in run 28.
+
+15.7 Power of stage databases
+-----------------------------
+
+The measures are judged at placement and after the clock tree, before
+detailed routing, by an estimate of the power of the stage database in
+the sign-off workload. ``make workload-vcd`` runs the bench's workload run
+on the RTL of a design description twice in Verilator, with the core clock
+at the description's period. The first run traces the supervisor's ports
+into a VCD, and the second traces every signal into a SAIF. Both runs must
+pass with the same summary line. ``make stage-power STAGE=place`` (or
+``cts`` or ``route``) then loads the stage database of ``BUILD_DIR``,
+estimates its parasitics from the placement, or from the global routes
+where the stage is routed, and has the router simulate the traced ports
+through the netlist with no delays. The power is reported at the typical
+corner, on the engine of sign-off's power check, by group and by unit in
+the stage's ``reports/power.txt``.
+
+Each pin takes its activity from one of the two simulations, as the
+following table shows.
+
+============  ============================  ==========  ====================================
+Pins          Extent                        Activity    Reason
+============  ============================  ==========  ====================================
+Registers     every pin on the net of a     RTL run     the netlist simulation starts each
+              register output, and each                 register without reset at random,
+              register's D pin                          where sign-off starts from zeros
+SRAMs         every pin on the net of an    RTL run     the router has no function for the
+              SRAM output                               SRAM and moves its outputs at random
+Others        clock network, clock gates    netlist     these have no names in the RTL
+              and the remaining logic       simulation
+============  ============================  ==========  ====================================
+
+The router's own power report is not used. It takes a cell's internal
+power without a condition as the default case, where sign-off's engine
+adds it to the conditional ones, and so puts the clock pin of a scan flop
+at about half of sign-off's figure. A register that resets to 1 is kept by
+synthesis as the complement of its RTL bit, and takes the complement of
+the RTL run's duty where its simulated duty is nearer to that.
+
+A placed design has no clock tree, so at placement the clock group holds
+the clock gates alone and the tree's power is missing from the total.
+Placements are compared by their other groups, and the tree from the
+``cts`` stage on. Logic between registers keeps the netlist simulation's
+activity, so the combinational group comes out below sign-off's figure.

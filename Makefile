@@ -127,7 +127,7 @@ $(BUILD_DIR)/$(1)/$(DB): $(BUILD_DIR)/$(1)/inputs.sha256
 $(1): $(BUILD_DIR)/$(1)/$(DB)
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),$(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST) $(PIN_PLACES),$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,pdn,pdn,$(BUILD_DIR)/floorplan/$(DB),$(PDN_SETTINGS)))
 $(eval $(call layout_stage,scan,scan,$(BUILD_DIR)/pdn/$(DB),$(SCAN_SETTINGS)))
 

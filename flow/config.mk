@@ -59,6 +59,10 @@ export PIN_GROUPS                 = \
   sample_south {smp_valid smp_ready smp_data[143:0]}   notch_south 1980 3150 \
   interlock    {trip_* mrg_*}                          south       1500 1720
 
+# place_pin commands that put every pin where an earlier layout has it;
+# none in release 1.0, whose pins are placed by the groups above
+export PIN_PLACES                 =
+
 # Soft blockages keep cells out of two places where routes turn and global
 # routing ran short of tracks on the earlier outline: a strip under the
 # south ends of the coefficient SRAMs and their channel's mouth, and a
@@ -81,7 +85,7 @@ export FLOORPLAN_REGIONS          = \
 FLOORPLAN_SETTINGS = DIE_AREA CORE_MARGIN NOTCH_AREA NOTCH_MARGIN PLACE_SITE \
   CORE_UTILIZATION CORE_UTILIZATION_TOLERANCE \
   MACRO_PLACE_HALO MACRO_PLACEMENT PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL \
-  PIN_GROUPS PLACE_SOFT_BLOCKAGES FLOORPLAN_REGIONS
+  PIN_GROUPS PIN_PLACES PLACE_SOFT_BLOCKAGES FLOORPLAN_REGIONS
 
 # ----------------------------------------------------------------------------
 # Power grid

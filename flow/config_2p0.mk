@@ -48,6 +48,15 @@ SPARES_SETTINGS = SPARE_MIX SPARE_REGISTER SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_HI
   SPARE_PITCH SPARE_DENSE_PITCH SPARE_REACH SPARE_DENSE_UNITS TIE_FANOUT MACRO_PLACE_HALO
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The chip takes release 2.0 in release 1.2.1's place, so every pin stands
+# where release 1.2.1 has it. The groups place the pins of the west and
+# south edges by the netlist's connections, which differ between the two.
+export PIN_PLACES                 = flow/pins_1p2p1.tcl
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -174,4 +174,10 @@ foreach {group patterns face low high} $::env(PIN_GROUPS) {
 
 place_pins -hor_layers $horizontal -ver_layers $vertical -min_distance 2
 
+# A layout that the chip takes in the place of an earlier one puts every
+# pin where the earlier one has it.
+if {$::env(PIN_PLACES) ne ""} {
+  source $::env(PIN_PLACES)
+}
+
 save_stage floorplan

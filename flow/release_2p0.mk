@@ -17,7 +17,7 @@ RELEASE_FINAL     = $(RELEASE_BUILD)/final/$(DESIGN_NAME)_final
 RELEASE_FILES     = python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_DESIGN)
 
 .PHONY: release-tree release-synth release-place release-final release-check release-flush release-proof \
-        release-rtl-proof release-checks release-early release-picture release-clock handoff-$(RELEASE_NAME)
+        release-rtl-proof release-checks release-early release-picture release-clock handoff-$(RELEASE_NAME) pin-places
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -145,3 +145,8 @@ release-picture: release-final $(RELEASE_BUILD)/handoff/spares.csv
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_RUN) -r flow/picture.py \
 	  -rd def_file=$(RELEASE_FINAL).def -rd png_file=$(RELEASE_BUILD)/final/$(DESIGN_NAME)_2p0.png \
 	  -rd spare_file=$(RELEASE_BUILD)/handoff/spares.csv > $(RELEASE_BUILD)/final/picture.log 2>&1
+
+# The pins of release 1.2.1's final layout as place_pin commands, which
+# release 2.0's floorplan runs; the file is committed and made again here
+pin-places: $(LOCK_FINAL).def scripts/pin_places
+	python3 scripts/pin_places $(LOCK_FINAL).def > flow/pins_1p2p1.tcl

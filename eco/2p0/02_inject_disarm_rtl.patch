@@ -75,41 +75,34 @@ diff -ruN a/rtl/sarm_history.sv b/rtl/sarm_history.sv
    input  logic              inject_arm,
    input  logic [2:0]        inject_bank,
    input  logic [9:0]        inject_addr,
-@@ -185,6 +186,7 @@
-     logic [37:0]               bank_fields;
-     logic [TERM_STAGES-2:0]    term_stage_valid;
-     logic [24:0]               bank_term;
-+    logic                      bank_replace;
-     logic                      bank_arm;
-     logic                      bank_operand_valid;
-     logic [28:0]               bank_operand;
-@@ -253,7 +255,20 @@
-       .data_out   (bank_term)
-     );
+@@ -179,6 +180,22 @@
+                        write_sum, write_zero, capture_a, capture_b,
+                        convert, form, shift};
  
--    // Injection arm; the fields are held still from the arm onward
-+    // Injection setting; every accepted write disarms every bank and arms
-+    // at most the one that it names. The fields are held still from the arm
-+    // onward.
-+    sarm_pipe #(
-+      .WIDTH (1),
-+      .DEPTH (ARM_STAGES),
-+      .RESET (1'b1)
-+    ) u_replace (
-+      .clk      (clk),
-+      .rst_n    (rst_n),
-+      .data_in  (inject_replace),
-+      .data_out (bank_replace)
-+    );
++  // Injection setting; every accepted write disarms every bank and arms at
++  // most the one that it names. One pipe serves all banks, since copies of
++  // it would be equal.
++  logic replace_out;
 +
-     sarm_pipe #(
-       .WIDTH (1),
-       .DEPTH (ARM_STAGES),
-@@ -286,6 +301,7 @@
++  sarm_pipe #(
++    .WIDTH (1),
++    .DEPTH (ARM_STAGES),
++    .RESET (1'b1)
++  ) u_replace (
++    .clk      (clk),
++    .rst_n    (rst_n),
++    .data_in  (inject_replace),
++    .data_out (replace_out)
++  );
++
+   for (genvar b = 0; b < 8; b++) begin : g_bank
+     logic [1:0]                bank_valid;
+     logic [BUS_STAGES-1:0]     bus_stage_valid;
+@@ -286,6 +303,7 @@
        .form            (bank_fields[7:6]),
        .shift           (bank_fields[5:0]),
        .term            (bank_term),
-+      .inject_replace  (bank_replace),
++      .inject_replace  (replace_out),
        .inject_arm      (bank_arm),
        .inject_addr     (inject_addr_q),
        .inject_bit_a    (inject_bit_a_q),

@@ -1035,3 +1035,50 @@ registers, as release 1.2 tied them. ``spares.csv`` has a last column,
 row. The view check holds it to the final DEF as for release 1.2. A later
 fix takes its cells from the free rows only, and the lock register is on
 scan chain 9, which is one flop longer than in release 1.2 (1,300 flops).
+
+14 Release 2.0: low-power layout
+================================
+
+Release 2.0 is release 1.2.1's function, trip record and configuration
+lock included, in a new layout made for lower power (design specification,
+section 15). Its outline, ports, pin shapes and their order are release
+1.2.1's, which sign-off's ``[frozen]`` check holds, and so are its supply
+pins and grid, so the chip takes it in release 1.2.1's place with no change
+to its floorplan or grid. Inside the outline every cell, wire and scan
+chain is new, so its netlists, parasitics, timing models, constraints,
+clock figures and spare table are its own, and ``make handoff`` builds them
+into ``build/sarm_2p0/handoff/`` from its layout and its own sign-off run
+(``build/signoff/sarm-2p0``), with the names, corners and modes of section
+2.
+
+14.1 Power
+----------
+
+Release 2.0 puts the SRAM port registers, the banks' transport pipes and
+the sequencer's modify pipe behind clock gates, and builds its clock tree
+for the registers that run in every cycle. Its power in sign-off's workload
+run at 114 MHz is given in section 14.4, beside release 1.2.1's. The chip's
+supply and IR budgets, written for release 1.0's figures, hold with room.
+
+14.2 Error injection
+--------------------
+
+From release 2.0 on, every accepted ECC_INJECT write replaces the injection
+setting of every bank: a bank armed by an earlier write is disarmed, and
+only the bank that the write names is armed, when its ``armed`` bit is 1
+(interface specification, section 4.4). Software that arms one injection at
+a time and waits for ``armed`` to read 0 sees no difference. A bank armed
+earlier can still inject in the three clock cycles that the write takes to
+reach it. A write that the lock refuses changes nothing, as in release
+1.2.1.
+
+14.3 Spare cells
+----------------
+
+Release 2.0 places the spare clusters of section 12 with the design, before
+placement, in place of adding them to a finished layout. Every placed cell
+lies within 150 µm of a spare register, and the mix, the ties and the rule
+that no spare is on a chain or a clock net are those of section 12. The
+hand-off adds ``spares.csv`` as for release 1.2.
+A metal-only fix of release 2.0 takes its spares as section 12.3 gives.
+

@@ -168,10 +168,13 @@ export CTS_MAX_CAP_DERATE         =
 export CTS_BUFFER_AT_GATE         = 0
 export SRAM_CLOCK_ADVANCE         = 1.0
 export SRAM_CLOCK_BUFFER          = sg13g2_buf_8
+# Cells that may drive the net that an SRAM clock buffer taps; any in
+# release 1.0
+export SRAM_CLOCK_TAP_CELLS       =
 export HOLD_SLACK_MARGIN          = 0.10
 
 CTS_SETTINGS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_CAP_DERATE CTS_BUFFER_AT_GATE DESIGN_REPAIR_MARGIN \
-  SETUP_SLACK_MARGIN TNS_END_PERCENT SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER \
+  SETUP_SLACK_MARGIN TNS_END_PERCENT SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER SRAM_CLOCK_TAP_CELLS \
   HOLD_SLACK_MARGIN
 
 # ----------------------------------------------------------------------------

@@ -80,6 +80,11 @@ export CTS_BUFFERS                = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_MAX_CAP_DERATE         = 0.04
 export CTS_BUFFER_AT_GATE         = 1
 
+# An SRAM clock buffer's input on a net that a buf_4 drives took the net to
+# 160 ps at the slow corner once the pins stood as release 1.2.1 has them,
+# so the SRAM clocks tap only nets that larger cells drive (run 29).
+export SRAM_CLOCK_TAP_CELLS       = sg13g2_buf_8 sg13g2_buf_16
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

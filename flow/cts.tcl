@@ -51,8 +51,9 @@ set ::clock_tree_built 1
 
 # Each SRAM clock pin gets a buffer of its own, fed from a net of the core
 # tree that is the advance ahead of the mean arrival at the registers, that
-# is reached through buffers alone (no clock gate) and that has room under
-# the fan-out limit. Of such nets the nearest wins. The SRAMs then read
+# is reached through buffers alone (no clock gate), that has room under
+# the fan-out limit and, where a release names them, that one of the tap
+# cells drives. Of such nets the nearest wins. The SRAMs then read
 # about the advance earlier, which their read paths need.
 set mean    [mean_clock_arrival clk func_slow]
 set advance $::env(SRAM_CLOCK_ADVANCE)
@@ -83,6 +84,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [buffered_from $net] ne "clk"} continue
+  if {$::env(SRAM_CLOCK_TAP_CELLS) ne "" &&
+      [[[$driver getInst] getMaster] getName] ni $::env(SRAM_CLOCK_TAP_CELLS)} continue
   set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   set arrival [get_property $pin arrival_max_rise]
   lassign [$driver getAvgXY] found x y

@@ -121,11 +121,11 @@ sections 2 and 11 to 13).
 | Path | Contents |
 |---|---|
 | `rtl/`, `model/`, `tb/` | RTL, reference model and testbench |
-| `eco/` | patches of release 1.1, and of release 1.2.1 in `eco/1p2p1/` |
-| `tests/` | four-state reset and scan flush testbenches |
+| `eco/` | patches of release 1.1, of release 1.2.1 in `eco/1p2p1/` and of release 2.0 in `eco/2p0/` |
+| `tests/` | four-state reset, scan flush and injection testbenches, workload trace |
 | `constraints/` | SDC of both modes |
 | `flow/` | layout, ECO and hand-off scripts, and their settings |
-| `scripts/` | floorplan, spare, mask and view checks, scan flush |
+| `scripts/` | floorplan, spare, mask and view checks, scan flush, power breakdown, pin places |
 | `signoff/` | sign-off settings, limits, pending list |
 | `doc/` | specifications, design review, integration notes |
 | `runs/` | run table and records |

@@ -66,6 +66,12 @@ export PIN_PLACES                 = flow/pins_1p2p1.tcl
 # target spreads the cells further.
 export PLACE_DENSITY              = 0.65
 
+# Sign-off's extraction at the slow corner put a repair buffer's and a
+# register's output 3% over their 300 fF limit, beyond the 15% that release
+# 1.0's repairs keep in hand against the flow's own wire estimate (run 29),
+# so release 2.0's repairs keep 25%.
+export DESIGN_REPAIR_MARGIN       = 25
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

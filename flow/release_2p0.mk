@@ -104,7 +104,9 @@ release-flush: release-final
 	scripts/scan_flush $(RELEASE_FINAL).v $(RELEASE_BUILD)/scan/chains.txt $(RELEASE_BUILD)/checks/scan
 
 # The routed design's floorplan targets and spares, the four-state reset run
-# on the patched RTL, the loop report and the injection case
+# on the patched RTL, the loop report, the injection case, and the tie nets
+# of the spares, whose wires must join every pin in one piece, since
+# sign-off's extraction leaves a piece of some of them apart
 release-checks: release-proof release-flush
 	python3 scripts/check_floorplan $(RELEASE_FINAL).def flow/config.mk --routed --spares 'spare_*'
 	python3 scripts/check_spares $(RELEASE_FINAL).def $(RELEASE_SPARE_ARGS)
@@ -112,6 +114,7 @@ release-checks: release-proof release-flush
 	  XCHECK_DIR=build/checks/xcheck_$(RELEASE_NAME)
 	$(MAKE) --no-print-directory loops BUILD_DIR=$(RELEASE_BUILD) -o $(RELEASE_BUILD)/final/$(DB)
 	$(MAKE) --no-print-directory inject-check INJECT_DESIGN=$(RELEASE_DESIGN)
+	python3 scripts/check_net_wires $(RELEASE_FINAL).def --lef $(TECH_LEF) --net 'spare_*'
 
 # ----------------------------------------------------------------------------
 # Clock tree and hand-off

@@ -126,6 +126,32 @@ for {set chain 0} {$chain < $count} {incr chain} {
   lappend chains $members
 }
 
+# A chain whose flops of the last clock are all synchronizer first stages
+# trades its last flop for the last flop of another chain of that clock,
+# one whose flop before it is of that clock and no first stage either. The
+# first stage goes to the start of that clock's flops in the other chain,
+# so both chains keep their lengths and change clock once at most.
+proc first_stage {flop} {
+  string match $::env(SCAN_SYNC_FIRST) [plain_name [lindex $flop 0]]
+}
+
+for {set chain 0} {$chain < $count} {incr chain} {
+  set last [lindex $chains $chain end]
+  if {![first_stage $last]} continue
+  set clock [lindex $last 1]
+  for {set other 0} {$other < $count} {incr other} {
+    set donor [lindex $chains $other]
+    set candidate [lindex $donor end]
+    set before [lindex $donor end-1]
+    if {$other == $chain || [lindex $candidate 1] ne $clock || [lindex $before 1] ne $clock ||
+        [first_stage $candidate] || [first_stage $before]} continue
+    set start [lsearch -index 1 -exact $donor $clock]
+    lset chains $chain end $candidate
+    lset chains $other [linsert [lrange $donor 0 end-1] $start $last]
+    break
+  }
+}
+
 # The output net of a flop, made if nothing reads it yet
 proc q_net {inst} {
   set iterm [$inst findITerm Q]

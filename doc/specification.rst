@@ -2478,8 +2478,9 @@ into one, so bank 0 alone keeps them and every bank reads them.
 its own to each bank, which clears the bank's ``armed``, and an arm in the
 same cycle wins. A completion that arrives within seven cycles of the write
 comes from the old setting and is dropped, so it cannot clear the new
-``armed`` bit. Synthesis gives 96,519 cells, 20,843 registers and 540
-clock gates, against release 1.2.1's 99,927, 20,835 and 472.
+``armed`` bit. Synthesis gives 96,502 cells, the SRAMs aside, 20,843
+registers and 540 clock gates, against release 1.2.1's 99,917, 20,835 and
+472.
 
 ``make release-rtl-proof`` proves release 2.0's RTL equal to release
 1.2.1's patched RTL in two steps, since the equivalence checker takes no
@@ -2583,3 +2584,38 @@ the clock gates alone and the tree's power is missing from the total.
 Placements are compared by their other groups, and the tree from the
 ``cts`` stage on. Logic between registers keeps the netlist simulation's
 activity, so the combinational group comes out below sign-off's figure.
+
+15.8 Results
+------------
+
+Release 2.0 is not declared yet. Its last whole sign-off, the third of run
+29, read a layout of the working tree and ended ``SIGNOFF FAIL`` with 27
+checks passed, ``frozen``, ``rtl``, ``slack``, DRC and LVS among them. The
+figures of release 2.0 that differ from release 1.2.1 are given in the
+following table.
+
+=======================================  ===============  ===============
+Figure                                   Release 1.2.1    Release 2.0
+=======================================  ===============  ===============
+Cells synthesized                        99,917           96,502
+Setup slack, slow corner                 +0.311 ns        +1.087 ns
+Hold slack, fast corner                  +0.082 ns        +0.065 ns
+Running-sum and lane loops               +1.775, +1.218   +1.328, +1.460
+                                         ns               ns
+Clock skew                               0.773 ns         0.431 ns
+Clock pin slew, every pin, slow corner   235.4 ps         140.7 ps
+Scan chains                              1,295 to 1,325   1,302 to 1,303
+Spare reach, worst placed cell           182.8 µm         143.5 µm
+Power, workload run                      30.67 mW         18.42 mW
+Sequential power                         17.15 mW         6.78 mW
+Clock power                              10.58 mW         8.79 mW
+Static IR drop                           0.032%           0.040%
+=======================================  ===============  ===============
+
+The power goal and the sequential goal are met, and the clock goal of
+7.26 mW is missed by 1.53 mW, since P5 went and the tree holds its slew
+bound. The repairs' margin and the scan chains' end were changed after
+that run (run 29), and a whole run of ``make signoff`` from a clean
+checkout has still to read the layout that ``make release-final`` now
+builds. The open items stand in ``signoff/pending``.
+

@@ -132,12 +132,9 @@ $(RELEASE_SIGNOFF_DIR)/report.json:
 
 # Release 2.0's views, with the spare table, from its layout and its own
 # sign-off run
-$(RELEASE_BUILD)/handoff/spares.csv: $(RELEASE_FINAL).gds scripts/check_spares
+$(RELEASE_BUILD)/handoff/spares.csv: release-final scripts/check_spares
 	@mkdir -p $(@D)
 	python3 scripts/check_spares $(RELEASE_FINAL).def $(RELEASE_SPARE_ARGS) --table $@ > $(RELEASE_BUILD)/handoff/spares.log
-
-$(RELEASE_FINAL).gds:
-	$(MAKE) --no-print-directory release-final
 
 handoff-$(RELEASE_NAME): release-final $(RELEASE_SIGNOFF_DIR)/report.json $(RELEASE_BUILD)/handoff/spares.csv
 	$(MAKE) --no-print-directory handoff-views BUILD_DIR=$(RELEASE_BUILD) SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR) \

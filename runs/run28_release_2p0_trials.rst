@@ -15,8 +15,8 @@ folder of its own, in about five minutes.
 
 The first layout took release 2.0's RTL with the measures P1 to P5 of
 section 15.2 of the design specification, and release 1.0's settings but
-for the spare stage. Synthesis gave 96,519 cells, 20,843 of them registers,
-against release 1.2.1's 99,927 and 20,835, since the SRAM port registers
+for the spare stage. Synthesis gave 96,509 cells and 20,843 registers, the
+SRAMs aside, against release 1.2.1's 99,917 and 20,835, since the SRAM port registers
 lost their load multiplexers to clock gates. Sign-off's power check alone
 (``signoff run signoff/sarm_2p0.toml --only power``, 613 s) gave the
 following figures, against release 1.2.1's of run 26.

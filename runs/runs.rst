@@ -37,6 +37,7 @@ Run   Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Ar
 26    1f59ba7  sign-off      +0.311    0         +0.082     1          0      6.39 mm²   lock cases, extra rules clean
 27    --       breakdown     --        --        --         --         --     --         release 2.0's measures
 28    --       GDS           +1.220    0         +0.100     1          0      6.39 mm²   release 2.0 settings
+29    --       sign-off      +1.087    0         +0.065     1          0      6.39 mm²   2.0 FAIL, 27 pass
 ====  =======  ============  ========  ========  =========  =========  =====  =========  ================
 
 Runs 1 to 13 are of eight lanes and runs 14 on of four. Run 1's and run
@@ -59,6 +60,8 @@ rebuilt to the same sums, and ran the kit's extra DRC rules on it. Run 27
 broke release 1.2.1's power down from run 26's sign-off data and laid or
 ran nothing. Run 28 laid out release 2.0 in trials from the working tree;
 its row gives the flow's own timing of the trial whose settings the
-release took, whose DEF ``make release-final`` rebuilds. Overflow is in tracks over the global router's reserve. Areas are
+release took. Run 29 signed off release 2.0 three times from the working
+tree; its row gives the third run, whose layout predates the release's
+last changes to its repairs and scan chains. Overflow is in tracks over the global router's reserve. Areas are
 the L's, SRAMs included, except those of runs 1 and 14, which are the
 synthesized cell area.

@@ -146,3 +146,34 @@ against 8.792 mW with 4%. It was not taken, since no sign-off extraction
 has read its slew, and it misses the clock goal as well. With the slot
 gates ahead of every gate, the goal stays missed after two attempts, and
 stays in ``signoff/pending`` with its figure.
+
+5 CI
+====
+
+``make ci`` on a clean checkout of commit ``ac475ca`` with an empty HOME,
+at eight threads, with one layout trial beside it for its first 15
+minutes, ended ``ci: 12 passed, 0 failed`` in 1,389 s. It rebuilt the
+final DEFs of releases 1.0, 1.1, 1.2 and 1.2.1 to the SHA-256 sums of run
+26 (``e22ec671…``, ``56a6c8d8…``, ``9066d753…``, ``d9b539d8…``), so the
+settings and stage changes that release 2.0 brought leave them as they
+were, and built release 2.0's final DEF to the sum of the layout with the
+release's settings (``49c9861c…``). The steps are given in the following
+table.
+
+===========  ========
+Step         Time
+===========  ========
+xcheck       2 s
+final        285 s
+equiv        21 s
+early        71 s
+check        8 s
+layout       436 s
+eco          134 s
+eco-equiv    147 s
+spares       92 s
+lock         191 s
+function     271 s (beside)
+release      390 s (beside)
+whole        1,389 s
+===========  ========

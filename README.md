@@ -131,21 +131,27 @@ since extra SRAM reads change no result.
 routing and the GDS, the equivalence proof, the early sign-off, the
 floorplan and scan check, the layout checks of the routed design, release
 1.1's ECO with its scan flush and proof, release 1.2's spare stage with the
-spare check, and release 1.2.1's metal-only stage with its spare check,
-scan flush and proof; the function checks of sign-off run beside them. Its
+spare check, release 1.2.1's metal-only stage with its spare check, scan
+flush and proof, and the injection case's miss on release 1.2.1. Beside
+them run the function checks of sign-off and release 2.0's layout through
+detailed routing and the GDS, with its early sign-off, floorplan, scan and
+spare checks, the proof of its final netlist and the injection case. Its
 last line counts the steps passed and failed, and a miss in
-`signoff/pending` counts as open. On clean checkouts of commits `d831215`
-and `d304995` with an empty HOME, alone on the machine at eight threads, it
-ended `ci: 11 passed, 0 failed` in 25 and 29 minutes (run 26), within its
-aim of 30. The slowest steps are the layout checks (513 to 642 s) and the
-layout flow (274 to 287 s), which vary most from run to run.
+`signoff/pending` counts as open. On a clean checkout of commit `ac475ca`
+with an empty HOME at eight threads, with one layout trial beside it for
+its first 15 minutes, it ended `ci: 12 passed, 0 failed` in 1,389 s (23
+minutes), within its aim of 30, and rebuilt the final DEFs of releases 1.0
+to 1.2.1 to run 26's sums. The slowest steps are the layout checks
+(436 s), release 2.0 (390 s, beside) and the layout flow (285 s).
 
-`make signoff` builds the four releases and runs the project's own checks
+`make signoff` builds the five releases and runs the project's own checks
 and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,
-`sarm_1p2.toml`, `sarm_1p2p1.toml`), one after another (run 25: 193 minutes
-from a clean checkout, `SIGNOFF_ARGS=--record` renewing `runs/signoff.csv`).
-`make handoff` then builds and checks the views of each (integration notes,
-sections 2 and 11 to 13).
+`sarm_1p2.toml`, `sarm_1p2p1.toml`, `sarm_2p0.toml`), one after another, and
+release 2.0's clock pin slew check on its sign-off parasitics (run 25: 193
+minutes for the first four from a clean checkout, `SIGNOFF_ARGS=--record`
+renewing `runs/signoff.csv`; not yet run with release 2.0). `make handoff`
+then builds and checks the views of each (integration notes, sections 2
+and 11 to 14).
 
 ## Layout
 

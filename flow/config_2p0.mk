@@ -8,41 +8,9 @@
 
 # Release 1.2's spare clusters, fixed on the rows between scan stitching and
 # placement, so that placement flows round them. The mix, ties, boards and
-# reach keep release 1.2's names and values, derived in the design
+# reach are release 1.2's settings (flow/eco_1p2.mk), derived in the design
 # specification, section 13.
 export PLACE_START                = spares
-
-# Cells of one cluster, as cell and count
-export SPARE_MIX                  = \
-  sg13g2_sdfrbpq_1 2 \
-  sg13g2_nand2_1   3 \
-  sg13g2_nor2_1    1 \
-  sg13g2_a21oi_1   1 \
-  sg13g2_o21ai_1   1 \
-  sg13g2_a22oi_1   2 \
-  sg13g2_mux2_1    1 \
-  sg13g2_xor2_1    1 \
-  sg13g2_xnor2_1   1 \
-  sg13g2_inv_1     1 \
-  sg13g2_inv_4     1 \
-  sg13g2_buf_1     1 \
-  sg13g2_buf_4     1
-export SPARE_REGISTER             = sg13g2_sdfrbpq_1
-
-# Ties: the register's reset high, every other input low, the register's
-# clock too
-export SPARE_TIE_LOW              = sg13g2_tielo
-export SPARE_TIE_HIGH             = sg13g2_tiehi
-export SPARE_HIGH_PINS            = RESET_B
-
-# Sites on a checkerboard of the pitch lie within it of every point, and
-# the other 20 um of the reach are for the spread of a cluster round its
-# site. The control port and the margin unit get a second board of
-# 130/sqrt(2) um.
-export SPARE_PITCH                = 130
-export SPARE_DENSE_PITCH          = 92
-export SPARE_REACH                = 150
-export SPARE_DENSE_UNITS          = u_control.* u_compute.u_margin.*
 
 SPARES_SETTINGS = SPARE_MIX SPARE_REGISTER SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_HIGH_PINS \
   SPARE_PITCH SPARE_DENSE_PITCH SPARE_REACH SPARE_DENSE_UNITS TIE_FANOUT MACRO_PLACE_HALO

@@ -390,11 +390,7 @@ foreach place $cell_places {
   }
 }
 
-set spare_area 0.0
-foreach inst $new_cells {
-  set master [$inst getMaster]
-  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
+set spare_area [cells_area $new_cells]
 
 lappend summary "" \
   [format "%-32s %8d" "clusters" [llength $cluster_table]] \

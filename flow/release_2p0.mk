@@ -80,7 +80,7 @@ release-rtl-proof: release-synth $(LOCK_DESIGN)
 
 # The spares of a new layout are held to the reach itself, 150 um, and not
 # to the best that a fixed placement allows.
-RELEASE_SPARE_ARGS = flow/config_2p0.mk flow/config.mk \
+RELEASE_SPARE_ARGS = flow/eco_1p2.mk flow/config.mk \
   --lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(ECO_PLATFORM)/lef/$(SRAM_MACRO).lef \
   --bound 150 --clock clk --clock hclk
 

@@ -349,3 +349,13 @@ proc write_spare_list {path} {
   }
   close $channel
 }
+
+# Area of a list of cells in um2
+proc cells_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}

@@ -333,11 +333,7 @@ dict for {name cell} $start_cells {
   }
 }
 
-set spare_area 0.0
-foreach inst $new_cells {
-  set master [$inst getMaster]
-  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
+set spare_area [cells_area $new_cells]
 
 set summary [list \
   [format "%-36s %8d" "clusters" [llength $cluster_table]] \

@@ -38,73 +38,7 @@ module inject_disarm_tb;
 
   `include "sarm_harness.svh"
 
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-
-  // 8.771 ns and 20 ns, started at unrelated phases
-  initial begin
-    clk = 1'b0;
-    #3.217;
-    forever begin
-      #4.386 clk = 1'b1;
-      #4.385 clk = 1'b0;
-    end
-  end
-
-  initial begin
-    hclk = 1'b0;
-    forever begin
-      #10.0 hclk = 1'b1;
-      #10.0 hclk = 1'b0;
-    end
-  end
-
-  // One subordinate on the bus
-  assign ahb_hready = ahb_hreadyout;
-
-  // ==========================================================================
-  // Bus and sample drivers
-  // ==========================================================================
-
-  task automatic bus_idle();
-    ahb_hsel   = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_haddr  = 'x;
-    ahb_hwrite = 1'bx;
-    ahb_hsize  = 'x;
-  endtask
-
-  task automatic bus_transfer(input logic write, input logic [15:0] address,
-                              input logic [31:0] wdata, output logic [31:0] rdata,
-                              output logic error);
-    @(posedge hclk);
-    while (ahb_hreadyout !== 1'b1) begin
-      @(posedge hclk);
-    end
-    #1.0;
-    ahb_hsel   = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr  = address;
-    ahb_hwrite = write;
-    ahb_hsize  = 3'b010;
-
-    @(posedge hclk);
-    #1.0;
-    bus_idle();
-    if (write) begin
-      ahb_hwdata = wdata;
-    end
-
-    @(posedge hclk);
-    while (ahb_hreadyout !== 1'b1) begin
-      @(posedge hclk);
-    end
-    rdata = ahb_hrdata;
-    error = ahb_hresp;
-    #1.0;
-    ahb_hwdata = 'x;
-  endtask
+  `include "sarm_drivers.svh"
 
   int    accepted;
   string reasons [$];
@@ -136,21 +70,6 @@ module inject_disarm_tb;
     if (data !== value) begin
       fail($sformatf("ECC_INJECT reads %h after writing %h", data, value));
     end
-  endtask
-
-  task automatic send_vector(input logic [191:0] vector);
-    @(posedge clk);
-    #1.0;
-    smp_valid = 1'b1;
-    smp_data  = vector;
-    @(posedge clk);
-    while (smp_ready !== 1'b1) begin
-      @(posedge clk);
-    end
-    accepted++;
-    #1.0;
-    smp_valid = 1'b0;
-    smp_data  = 'x;
   endtask
 
   // ==========================================================================
@@ -236,6 +155,7 @@ module inject_disarm_tb;
     accepted = 0;
     repeat (interval_length + EXTRA_VECTORS) begin
       send_vector({8{12'h123, 12'hfed}});
+      accepted++;
     end
     repeat (SETTLE_CYCLES) @(posedge clk);
 
@@ -291,15 +211,9 @@ module inject_disarm_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
-    rst_n      = 1'b0;
-    hresetn    = 1'b1;
-    smp_valid  = 1'b0;
-    smp_data   = 'x;
-    ahb_hwdata = 'x;
-    scan_en    = 1'b0;
-    scan_in    = '0;
-    test_mode  = 1'b0;
-    bus_idle();
+    rst_n   = 1'b0;
+    hresetn = 1'b1;
+    inputs_idle();
 
     // Power-up with both resets low
     fork

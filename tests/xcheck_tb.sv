@@ -18,30 +18,7 @@ module xcheck_tb;
 
   `include "sarm_harness.svh"
 
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-
-  // 8.771 ns and 20 ns, started at unrelated phases
-  initial begin
-    clk = 1'b0;
-    #3.217;
-    forever begin
-      #4.386 clk = 1'b1;
-      #4.385 clk = 1'b0;
-    end
-  end
-
-  initial begin
-    hclk = 1'b0;
-    forever begin
-      #10.0 hclk = 1'b1;
-      #10.0 hclk = 1'b0;
-    end
-  end
-
-  // One subordinate on the bus, so its own ready comes back as HREADY
-  assign ahb_hready = ahb_hreadyout;
+  `include "sarm_drivers.svh"
 
   // ==========================================================================
   // Checks
@@ -132,50 +109,8 @@ module xcheck_tb;
   end
 
   // ==========================================================================
-  // Bus and sample drivers
+  // Bus reads and writes
   // ==========================================================================
-
-  // Inputs change 1 ns after the edge. Address and data lines are unknown
-  // while no transfer or vector qualifies them, so that nothing may depend
-  // on them then.
-  task automatic bus_idle();
-    ahb_hsel   = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_haddr  = 'x;
-    ahb_hwrite = 1'bx;
-    ahb_hsize  = 'x;
-  endtask
-
-  task automatic bus_transfer(input logic write, input logic [15:0] address,
-                              input logic [31:0] wdata, output logic [31:0] rdata,
-                              output logic error);
-    @(posedge hclk);
-    while (ahb_hreadyout !== 1'b1) begin
-      @(posedge hclk);
-    end
-    #1.0;
-    ahb_hsel   = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr  = address;
-    ahb_hwrite = write;
-    ahb_hsize  = 3'b010;
-
-    @(posedge hclk);
-    #1.0;
-    bus_idle();
-    if (write) begin
-      ahb_hwdata = wdata;
-    end
-
-    @(posedge hclk);
-    while (ahb_hreadyout !== 1'b1) begin
-      @(posedge hclk);
-    end
-    rdata = ahb_hrdata;
-    error = ahb_hresp;
-    #1.0;
-    ahb_hwdata = 'x;
-  endtask
 
   task automatic bus_read(input logic [15:0] address, output logic [31:0] rdata,
                           output logic error);
@@ -186,20 +121,6 @@ module xcheck_tb;
                            output logic error);
     logic [31:0] unused;
     bus_transfer(1'b1, address, wdata, unused, error);
-  endtask
-
-  task automatic send_vector(input logic [191:0] vector);
-    @(posedge clk);
-    #1.0;
-    smp_valid = 1'b1;
-    smp_data  = vector;
-    @(posedge clk);
-    while (smp_ready !== 1'b1) begin
-      @(posedge clk);
-    end
-    #1.0;
-    smp_valid = 1'b0;
-    smp_data  = 'x;
   endtask
 
   // ==========================================================================
@@ -266,15 +187,9 @@ module xcheck_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
-    rst_n      = 1'b1;
-    hresetn    = 1'b1;
-    smp_valid  = 1'b0;
-    smp_data   = 'x;
-    ahb_hwdata = 'x;
-    scan_en    = 1'b0;
-    scan_in    = '0;
-    test_mode  = 1'b0;
-    bus_idle();
+    rst_n   = 1'b1;
+    hresetn = 1'b1;
+    inputs_idle();
 
     // Power-up: both resets low from the start, at their minimum lengths.
     // Clocking an unknown state with the resets high would trip the RTL's

@@ -1086,19 +1086,18 @@ A metal-only fix of release 2.0 takes its spares as section 12.3 gives.
 ------------
 
 The figures of release 2.0 that the chip sees differently from release
-1.2.1 are given in the following table, from run 29's third sign-off, which
-read a layout of the working tree before the release's last changes to its
-repairs and scan chains. Its hand-off views have not been built yet.
+1.2.1 are given in the following table, from run 30's sign-off of the
+layout that ``make release-final`` builds. Its hand-off views have not
+been built yet.
 
 ======================================  ===============  ===============
 Figure                                  Release 1.2.1    Release 2.0
 ======================================  ===============  ===============
-Power, workload run at 114 MHz          30.67 mW         18.42 mW
-Static IR drop, worst rail              0.032%           0.040%
-Clock insertion delay, slow corner      2.638 ns         2.491 ns
-Clock skew, all registers               0.773 ns         0.431 ns
-Port register skew                      0.225 ns         0.203 ns
-Setup slack, slow corner                +0.311 ns        +1.087 ns
-Hold slack, fast corner                 +0.082 ns        +0.065 ns
+Power, workload run at 114 MHz          30.67 mW         18.80 mW
+Static IR drop, worst rail              0.032%           0.020%
+Clock insertion delay, slow corner      2.638 ns         2.762 ns
+Clock skew, all registers               0.773 ns         0.439 ns
+Port register skew                      0.225 ns         0.139 ns
+Setup slack, slow corner                +0.311 ns        +1.164 ns
+Hold slack, fast corner                 +0.082 ns        +0.087 ns
 ======================================  ===============  ===============
-

@@ -2588,34 +2588,35 @@ activity, so the combinational group comes out below sign-off's figure.
 15.8 Results
 ------------
 
-Release 2.0 is not declared yet. Its last whole sign-off, the third of run
-29, read a layout of the working tree and ended ``SIGNOFF FAIL`` with 27
-checks passed, ``frozen``, ``rtl``, ``slack``, DRC and LVS among them. The
-figures of release 2.0 that differ from release 1.2.1 are given in the
-following table.
+Release 2.0 is not declared yet. Its whole sign-off on a clean checkout of
+commit ``ce358ed`` (run 30), the layout that ``make release-final``
+builds, ended ``SIGNOFF OPEN`` with 28 checks passed, ``frozen``, ``rtl``, ``slack``, DRC and LVS
+among the checks passed. The figures of release 2.0 that differ from
+release 1.2.1 are given in the following table.
 
 =======================================  ===============  ===============
 Figure                                   Release 1.2.1    Release 2.0
 =======================================  ===============  ===============
 Cells synthesized                        99,917           96,502
-Setup slack, slow corner                 +0.311 ns        +1.087 ns
-Hold slack, fast corner                  +0.082 ns        +0.065 ns
-Running-sum and lane loops               +1.775, +1.218   +1.328, +1.460
+Setup slack, slow corner                 +0.311 ns        +1.164 ns
+Hold slack, fast corner                  +0.082 ns        +0.087 ns
+Running-sum and lane loops               +1.775, +1.218   +1.760, +1.650
                                          ns               ns
-Clock skew                               0.773 ns         0.431 ns
-Clock pin slew, every pin, slow corner   235.4 ps         140.7 ps
+Clock skew                               0.773 ns         0.439 ns
+Clock pin slew, every pin, slow corner   235.4 ps         137.9 ps
 Scan chains                              1,295 to 1,325   1,302 to 1,303
 Spare reach, worst placed cell           182.8 µm         143.5 µm
-Power, workload run                      30.67 mW         18.42 mW
-Sequential power                         17.15 mW         6.78 mW
-Clock power                              10.58 mW         8.79 mW
-Static IR drop                           0.032%           0.040%
+Power, workload run                      30.67 mW         18.80 mW
+Sequential power                         17.15 mW         6.76 mW
+Clock power                              10.58 mW         9.18 mW
+Static IR drop                           0.032%           0.020%
 =======================================  ===============  ===============
 
-The power goal and the sequential goal are met, and the clock goal of
-7.26 mW is missed by 1.53 mW, since P5 went and the tree holds its slew
-bound. The repairs' margin and the scan chains' end were changed after
-that run (run 29), and a whole run of ``make signoff`` from a clean
-checkout has still to read the layout that ``make release-final`` now
-builds. The open items stand in ``signoff/pending``.
-
+The power goal and the sequential goal are met. P1 to P4 saved 10.46 mW
+against 10.52 mW expected, and the clock tree 1.54 mW against 4.6 mW
+expected of P5 and P6, so the clock goal of 7.26 mW is missed by 1.92 mW:
+P5 went, and the tree that holds every clock pin under 150 ps at the slow
+corner is deeper and built of larger cells (run 30). A whole run of ``make
+signoff`` of all five releases from a clean checkout, the hand-off views
+and the kit's extra DRC rules on release 2.0 have still to be run. The open
+items stand in ``signoff/pending``.

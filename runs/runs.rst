@@ -38,6 +38,7 @@ Run   Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Ar
 27    --       breakdown     --        --        --         --         --     --         release 2.0's measures
 28    --       GDS           +1.220    0         +0.100     1          0      6.39 mm²   release 2.0 settings
 29    --       sign-off      +1.087    0         +0.065     1          0      6.39 mm²   2.0 FAIL, 27 pass
+30    ce358ed  sign-off      +1.164    0         +0.087     1          0      6.39 mm²   2.0 OPEN, 28 pass
 ====  =======  ============  ========  ========  =========  =========  =====  =========  ================
 
 Runs 1 to 13 are of eight lanes and runs 14 on of four. Run 1's and run
@@ -62,6 +63,8 @@ ran nothing. Run 28 laid out release 2.0 in trials from the working tree;
 its row gives the flow's own timing of the trial whose settings the
 release took. Run 29 signed off release 2.0 three times from the working
 tree; its row gives the third run, whose layout predates the release's
-last changes to its repairs and scan chains. Overflow is in tracks over the global router's reserve. Areas are
+last changes to its repairs and scan chains. Run 30 signed off the layout
+that ``make release-final`` builds, on the clean checkout that CI built it
+on. Overflow is in tracks over the global router's reserve. Areas are
 the L's, SRAMs included, except those of runs 1 and 14, which are the
 synthesized cell area.

@@ -1364,6 +1364,17 @@ the same open item. Release 1.2.1 is therefore commit ``1f59ba7``, signed
 off by run 26, with the layout that run 25 rebuilt and signed off beside
 the other three releases.
 
+11.6 Release 2.0
+----------------
+
+Release 2.0 is release 1.2.1's function in a new layout made for lower
+power, with the ECC_INJECT correction of section 15.4. It is not declared
+yet. Run 30 signed off the layout that ``make release-final`` builds, on a
+clean checkout of commit ``ce358ed``, with ``SIGNOFF OPEN`` and 28 checks
+passed (section 15.8). ``make signoff`` of all five releases from a clean
+checkout, its hand-off views and the kit's extra DRC rules on its layout
+have still to be run.
+
 12 Release 1.1: trip record
 ===========================
 

@@ -141,7 +141,18 @@ the input of its buffer::
     shift  fast     38663       69.8      0
     clock slew: PASS
 
-6 Breakdown of release 2.0
+6 CI
+====
+
+``make ci`` on a clean checkout of commit ``2612b59`` with an empty HOME,
+alone on the machine at eight threads, ended ``ci: 12 passed, 0 failed``
+in 1,301 s. The final DEFs of releases 1.0 to 1.2.1 have run 26's SHA-256
+sums, and release 2.0's that of this run's layout (``49c9861c…``). The
+steps took 1 s (xcheck), 247 s (final), 18 s (equiv), 63 s (early), 8 s
+(check), 451 s (layout), 127 s (eco), 132 s (eco-equiv), 75 s (spares) and
+176 s (lock), and beside them 249 s (function) and 339 s (release).
+
+7 Breakdown of release 2.0
 ==========================
 
 The tables below are the output of ``scripts/power_breakdown`` on this

@@ -134,12 +134,12 @@ them run the function checks of sign-off and release 2.0's layout through
 detailed routing and the GDS, with its early sign-off, floorplan, scan and
 spare checks, the proof of its final netlist and the injection case. Its
 last line counts the steps passed and failed, and a miss in
-`signoff/pending` counts as open. On a clean checkout of commit `ac475ca`
-with an empty HOME at eight threads, with one layout trial beside it for
-its first 15 minutes, it ended `ci: 12 passed, 0 failed` in 1,389 s (23
-minutes), within its aim of 30, and rebuilt the final DEFs of releases 1.0
-to 1.2.1 to run 26's sums. The slowest steps are the layout checks
-(436 s), release 2.0 (390 s, beside) and the layout flow (285 s).
+`signoff/pending` counts as open. On a clean checkout of commit `2612b59`
+with an empty HOME, alone on the machine at eight threads, it ended `ci: 12
+passed, 0 failed` in 1,301 s (22 minutes), within its aim of 30, and built
+the final DEFs of releases 1.0 to 1.2.1 to run 26's sums and release 2.0's
+to run 30's (run 30). The slowest steps are the layout checks (451 s),
+release 2.0 (339 s, beside the others) and the layout flow (247 s).
 
 `make signoff` builds the five releases and runs the project's own checks
 and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,

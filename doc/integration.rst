@@ -1087,8 +1087,9 @@ A metal-only fix of release 2.0 takes its spares as section 12.3 gives.
 
 The figures of release 2.0 that the chip sees differently from release
 1.2.1 are given in the following table, from run 30's sign-off of the
-layout that ``make release-final`` builds. Its hand-off views have not
-been built yet.
+layout that ``make release-final`` builds, from which ``make handoff-2p0``
+built the views, which the view check holds together (27 files and the
+spare table, no miss).
 
 ======================================  ===============  ===============
 Figure                                  Release 1.2.1    Release 2.0

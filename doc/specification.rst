@@ -1371,9 +1371,10 @@ Release 2.0 is release 1.2.1's function in a new layout made for lower
 power, with the ECC_INJECT correction of section 15.4. It is not declared
 yet. Run 30 signed off the layout that ``make release-final`` builds, on a
 clean checkout of commit ``ce358ed``, with ``SIGNOFF OPEN`` and 28 checks
-passed (section 15.8). ``make signoff`` of all five releases from a clean
-checkout, its hand-off views and the kit's extra DRC rules on its layout
-have still to be run.
+passed (section 15.8), and ``make handoff-2p0`` built and checked its
+views from that run. ``make signoff`` of all five releases from a clean
+checkout and the kit's extra DRC rules on its layout have still to be
+run.
 
 12 Release 1.1: trip record
 ===========================
@@ -2628,6 +2629,6 @@ against 10.52 mW expected, and the clock tree 1.54 mW against 4.6 mW
 expected of P5 and P6, so the clock goal of 7.26 mW is missed by 1.92 mW:
 P5 went, and the tree that holds every clock pin under 150 ps at the slow
 corner is deeper and built of larger cells (run 30). A whole run of ``make
-signoff`` of all five releases from a clean checkout, the hand-off views
-and the kit's extra DRC rules on release 2.0 have still to be run. The open
+signoff`` of all five releases from a clean checkout and the kit's extra
+DRC rules on release 2.0 have still to be run. The open
 items stand in ``signoff/pending``.

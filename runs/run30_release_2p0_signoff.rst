@@ -152,7 +152,23 @@ steps took 1 s (xcheck), 247 s (final), 18 s (equiv), 63 s (early), 8 s
 (check), 451 s (layout), 127 s (eco), 132 s (eco-equiv), 75 s (spares) and
 176 s (lock), and beside them 249 s (function) and 339 s (release).
 
-7 Breakdown of release 2.0
+7 Hand-off
+==========
+
+``make handoff-2p0`` on the same checkout built release 2.0's views from
+this layout and the second run's parasitics and timing, in 64 s, and the
+view check passed::
+
+    check_views: spare table 4512 rows, DEF 4512 spare and tie cells
+    check_views: 359 signal pins, 2 supplies, 27 files, 0 misses
+
+A one-off comparison, not a committed check, read the hand-off LEF
+against release 1.2.1's final DEF: its size is the die of 3,220 by 2,480 µm
+and all 359 signal pins have release 1.2.1's layer and shape. Release
+1.2.1's own LEF was not built on this machine, so the two LEFs were not
+compared with each other.
+
+8 Breakdown of release 2.0
 ==========================
 
 The tables below are the output of ``scripts/power_breakdown`` on this

@@ -64,7 +64,7 @@ for release 2.0.
 | Mutants | 26 of 30, 14 of 20 | 27, 18 (run 17: 17) | 27, 17 | 27, 18 | 27, 18 (run 25: 17) | 26, 17 |
 | Coverage, lines, branches | 90% | 98.6%, 96.5% | 98.6%, 96.6% | 98.6%, 96.6% | 98.6%, 96.9% | 98.6%, 96.8% |
 | Gate-level simulation | every run, 4 starts | 24 of 24 | pass | pass | pass | 24 of 24 |
-| Hand-off views | no mismatch | 27 files (run 20) | 27 files | 27 files and the spare table | 27 files and the spare table with its use column | not built |
+| Hand-off views | no mismatch | 27 files (run 20) | 27 files | 27 files and the spare table | 27 files and the spare table with its use column | 27 files and the spare table (run 30) |
 | Mask layers but Via1 to Via4, Metal2 to Metal5 | as release 1.2 (own check) | -- | -- | -- | 18 of 18 equal | -- |
 
 ## Open items
@@ -85,9 +85,10 @@ targets of the specification that the sign-off command does not measure.
   182.8 µm, since no free row near them holds the register and no cell of
   release 1.1 may move (design specification, section 13.4).
 
-Release 2.0 is built, laid out and checked, but not declared: `make signoff`
-of all five releases from a clean checkout has not been run, nor `make
-handoff` for it, nor the kit's extra DRC rules on its layout. Its whole
+Release 2.0 is built, laid out and checked, and its hand-off views are
+built and checked (run 30), but it is not declared: `make signoff` of all
+five releases from a clean checkout has not been run, nor the kit's extra
+DRC rules on its layout. Its whole
 sign-off on a clean checkout of commit `ce358ed` (run 30) ended `SIGNOFF
 OPEN` with 28 checks passed, `frozen` and `rtl` among them, power at
 18.80 mW against the goal of 26.0 (30.67 mW in release 1.2.1), and these

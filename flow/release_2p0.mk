@@ -16,7 +16,7 @@ RELEASE_NETLIST   = $(RELEASE_BUILD)/synth/$(DESIGN_NAME)_synth.v
 RELEASE_FINAL     = $(RELEASE_BUILD)/final/$(DESIGN_NAME)_final
 RELEASE_FILES     = python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_DESIGN)
 
-.PHONY: release-tree release-synth release-place release-final release-check release-flush release-proof \
+.PHONY: release-tree release-prior-tree release-synth release-place release-final release-check release-flush release-proof \
         release-rtl-proof release-checks release-early release-picture release-clock handoff-$(RELEASE_NAME) pin-places
 
 # ----------------------------------------------------------------------------
@@ -35,6 +35,43 @@ $(RELEASE_DESIGN): $(RELEASE_BUILD)/tree.sha256
 	python3 scripts/eco_design $(RELEASE_TREE) > $@
 
 release-tree: $(RELEASE_DESIGN)
+
+# Release 2.0 as run 30 signed it off, before the mend of the uncorrectable
+# write-back and of the fabric reset's drop, for the tests that must fail
+# there. The mend's patches also go on release 1.2.1's copy for the proof.
+RELEASE_MEND_PATCHES  = $(wildcard eco/$(RELEASE_NAME)/03_*.patch eco/$(RELEASE_NAME)/04_*.patch)
+RELEASE_PRIOR_BUILD   = build/$(DESIGN_NAME)_$(RELEASE_NAME)_prior
+RELEASE_PRIOR_DESIGN  = $(RELEASE_PRIOR_BUILD)/design.json
+
+$(eval $(call input_hash,$(RELEASE_PRIOR_BUILD)/tree.sha256,$(ECO_SOURCES) $(ECO_PATCHES) $(LOCK_PATCHES) \
+  $(RELEASE_PATCHES) scripts/eco_design,))
+
+$(RELEASE_PRIOR_DESIGN): $(RELEASE_PRIOR_BUILD)/tree.sha256
+	rm -rf $(RELEASE_PRIOR_BUILD)/tree
+	mkdir -p $(RELEASE_PRIOR_BUILD)/tree
+	cp -r --parents $(ECO_SOURCES) $(RELEASE_PRIOR_BUILD)/tree
+	for patch in $(ECO_PATCHES) $(LOCK_PATCHES) $(filter-out $(RELEASE_MEND_PATCHES),$(RELEASE_PATCHES)); do \
+	  patch -d $(RELEASE_PRIOR_BUILD)/tree -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design $(RELEASE_PRIOR_BUILD)/tree > $@
+
+release-prior-tree: $(RELEASE_PRIOR_DESIGN)
+
+# Release 1.2.1's copy with the mend on top, which the proof below compares
+# release 2.0 with
+RELEASE_REFERENCE_BUILD = build/$(DESIGN_NAME)_$(RELEASE_NAME)_reference
+RELEASE_REFERENCE_TREE  = $(RELEASE_REFERENCE_BUILD)/tree
+RELEASE_REFERENCE       = $(RELEASE_REFERENCE_BUILD)/design.json
+
+$(eval $(call input_hash,$(RELEASE_REFERENCE_BUILD)/tree.sha256,$(ECO_SOURCES) $(ECO_PATCHES) $(LOCK_PATCHES) \
+  $(RELEASE_MEND_PATCHES) scripts/eco_design,))
+
+$(RELEASE_REFERENCE): $(RELEASE_REFERENCE_BUILD)/tree.sha256
+	rm -rf $(RELEASE_REFERENCE_TREE)
+	mkdir -p $(RELEASE_REFERENCE_TREE)
+	cp -r --parents $(ECO_SOURCES) $(RELEASE_REFERENCE_TREE)
+	for patch in $(ECO_PATCHES) $(LOCK_PATCHES) $(RELEASE_MEND_PATCHES); do \
+	  patch -d $(RELEASE_REFERENCE_TREE) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design $(RELEASE_REFERENCE_TREE) > $@
 
 # ----------------------------------------------------------------------------
 # Synthesis and layout
@@ -62,16 +99,17 @@ release-%-stage: $(RELEASE_DESIGN)
 # ----------------------------------------------------------------------------
 
 # The synthesis netlist stands for release 2.0's RTL. It is proved equal to
-# that RTL, then to release 1.2.1's patched RTL with the registers of the
-# release's cut list left out of the comparison. No layout is needed, and
-# the netlist has no scan chains, so the scan outputs stay in both proofs.
+# that RTL, then to release 1.2.1's patched RTL with the mend's patches on
+# top, with the registers of the release's cut list left out of the
+# comparison. No layout is needed, and the netlist has no scan chains, so
+# the scan outputs stay in both proofs.
 RELEASE_PROOF_DIR ?= build/equiv/$(DESIGN_NAME)_$(RELEASE_NAME)
 RELEASE_PROOF      = $(MAKE) --no-print-directory equiv BUILD_DIR=$(RELEASE_BUILD) EQUIV_NETLIST=$(RELEASE_NETLIST) \
                      EQUIV_DROP= -o $(RELEASE_BUILD)/final/$(DB)
 
-release-rtl-proof: release-synth $(LOCK_DESIGN)
+release-rtl-proof: release-synth $(RELEASE_REFERENCE)
 	$(RELEASE_PROOF) EQUIV_DIR=$(RELEASE_PROOF_DIR)/own_rtl RTL_FILES="$(RELEASE_RTL_FILES)"
-	$(RELEASE_PROOF) EQUIV_DIR=$(RELEASE_PROOF_DIR)/rtl_$(LOCK_NAME) RTL_FILES="$(LOCK_RTL_FILES)" \
+	$(RELEASE_PROOF) EQUIV_DIR=$(RELEASE_PROOF_DIR)/rtl_$(LOCK_NAME)_mended RTL_FILES="$(addprefix $(RELEASE_REFERENCE_TREE)/,$(RTL_FILES))" \
 	  EQUIV_CUTS=$(RELEASE_EQUIV_CUTS)
 
 # ----------------------------------------------------------------------------

@@ -30,7 +30,7 @@ include tools/equiv.mk
 .PHONY: all synth synth-lanes8 eco-tree eco-synth floorplan pdn scan place cts route eco final views \
         image picture loops early check clock-tree clock-slew inject-check inject-miss ci clean FORCE
 
-all: final views
+all: release-final
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -191,9 +191,9 @@ $(LAYOUT_SUMS): FORCE $(FINAL_GDS)
 	python3 flow/handoff_source.py $@ $(FINAL_DEF) $(FINAL_GDS) > /dev/null
 
 # The sign-off run must have judged this DEF, GDS and constraints. From a
-# clean checkout the whole sign-off runs first.
+# clean checkout the whole sign-off of the release runs first.
 $(SIGNOFF_DIR)/report.json:
-	$(MAKE) signoff
+	$(MAKE) $(if $(filter $(RELEASE_SIGNOFF_DIR),$(SIGNOFF_DIR)),signoff,signoff-releases)
 
 $(SIGNOFF_SUMS): FORCE $(SIGNOFF_DIR)/report.json
 	python3 flow/handoff_source.py $@ $(FINAL_DEF) $(FINAL_GDS) $(ALL_SDC) \
@@ -257,22 +257,25 @@ TIMING_VIEWS  = $(addprefix $(HANDOFF_DIR)/,clock_report.txt signoff_report.json
                   $(foreach corner,slow fast,spef/$(DESIGN_NAME)_$(corner)_$(RC_$(corner)).spef) \
                   $(foreach mode,$(MODES),$(foreach corner,slow fast,timing/$(mode)_$(corner)/setup.rpt)))
 
-.PHONY: handoff handoff-views handoff-$(ECO_NAME) clock-report
+.PHONY: handoff handoff-releases handoff-views handoff-$(ECO_NAME) clock-report signoff signoff-releases
 
 # The views that need no sign-off run
 views: $(VIEWS)
 
 clock-report: $(HANDOFF_DIR)/clock_report.txt
 
-# The views of every release, each held to itself by the view check
-handoff: handoff-views handoff-$(ECO_NAME) handoff-$(SPARE_NAME) handoff-$(LOCK_NAME) handoff-$(RELEASE_NAME)
+# The views of release 2.0, held to its layout by the view check, and those
+# of the earlier releases apart
+handoff: handoff-$(RELEASE_NAME)
+
+handoff-releases: handoff-views handoff-$(ECO_NAME) handoff-$(SPARE_NAME) handoff-$(LOCK_NAME)
 
 # Release 1.1's views come from the ECO's layout and its own sign-off run,
 # through the same rules; the ECO's final database is built already.
 ECO_SIGNOFF_DIR = build/signoff/$(DESIGN_NAME)-$(ECO_NAME)
 
 $(ECO_SIGNOFF_DIR)/report.json:
-	$(MAKE) signoff
+	$(MAKE) signoff-releases
 
 handoff-$(ECO_NAME): eco-$(ECO_NAME) $(ECO_SIGNOFF_DIR)/report.json
 	$(MAKE) --no-print-directory handoff-views BUILD_DIR=$(ECO_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
@@ -420,6 +423,9 @@ inject-miss: $(LOCK_DESIGN)
 	grep -E '^inject_disarm: case 1 FAIL: bank 2 word 1 injected \([^;]*\)$$' $(INJECT_MISS_DIR)/inject.log
 	grep -E '^inject_disarm: case 2 FAIL: bank 2 word 1 injected \([^;]*\)$$' $(INJECT_MISS_DIR)/inject.log
 
+# The tests of release 2.0's mend, on its RTL before and after
+include tests/checks_2p0.mk
+
 # Workload port trace and the power of stage databases
 include flow/power.mk
 
@@ -432,21 +438,27 @@ scan-flush: $(BUILD_DIR)/final/$(DB)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The GDS and hand-off views, the project's own checks and the loop slack
-# report, then the whole sign-off of each release; SIGNOFF_ARGS may add
-# --record or --release. The five runs go one after another, since one
-# whole run took up to 29 GB of this machine's 47 GB (run 22). Release
-# 2.0's clock pin slew is measured on its sign-off run's parasitics.
+# Release 2.0 is the design that is handed off. Its sign-off rebuilds its
+# layout and GDS, runs the project's own checks of it and then the whole
+# sign-off, whose [frozen] table reads release 1.2.1's final DEF, so the
+# layouts of releases 1.0 to 1.2.1 are built too. SIGNOFF_ARGS may add
+# --record or --release. The clock pin slew is measured on the sign-off
+# run's parasitics. The sign-offs of releases 1.0.1 to 1.2.1 and their own
+# checks (signoff-releases) are outside this target.
 SIGNOFF_ARGS ?=
 
-signoff: final views xcheck scan-flush equiv check loops eco-checks spare-checks lock-checks \
-         release-checks release-rtl-proof
+signoff: release-final $(LOCK_FINAL).gds release-checks release-rtl-proof mend-check
+	signoff run signoff/$(DESIGN_NAME)_$(RELEASE_NAME).toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory release-clock
+
+# Releases 1.0.1 to 1.2.1: their views, the project's own checks and their
+# sign-offs, one after another, since one whole run took up to 29 GB of
+# this machine's 47 GB (run 22)
+signoff-releases: final views xcheck scan-flush equiv check loops eco-checks spare-checks lock-checks
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(ECO_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(SPARE_NAME).toml $(SIGNOFF_ARGS)
 	signoff run signoff/$(DESIGN_NAME)_$(LOCK_NAME).toml $(SIGNOFF_ARGS)
-	signoff run signoff/$(DESIGN_NAME)_$(RELEASE_NAME).toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory release-clock
 
 # The project's own checks of release 1.1: floorplan and scan targets, the
 # four-state reset run on the patched RTL, the loop report, the scan flush
@@ -469,28 +481,30 @@ eco-frozen: eco-$(ECO_NAME)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The reset check, the flow at full size through detailed routing, the
-# ECO stage and the GDS, the early sign-off of the placed design, the
-# floorplan and scan checks, the layout checks of the routed design, the
-# proof that the final netlist equals the RTL, the spare stage with its
-# check, and the lock's metal-only stage with its spare check, scan flush,
-# proof and the injection case's miss on release 1.2.1's RTL. A miss that
-# signoff/pending lists leaves its run OPEN. Each ECO's scan flush and
-# proof run side by side.
-CI_STEPS = xcheck final equiv early check layout eco eco-equiv spares lock
+# Release 2.0 is what CI builds and checks: the flow at full size through
+# detailed routing and the GDS, the early sign-off of the placed design,
+# the floorplan, scan and spare checks, the proof that the final netlist
+# equals the RTL, and the layout checks of the routed design. A miss that
+# signoff/pending lists leaves its run OPEN. Each make of the release
+# rewrites its stages' hash files, so these steps run one after another.
+CI_STEPS = final early check equiv layout
 
-# The function checks of sign-off (bench, coverage and mutants) and release
-# 2.0, which is laid out anew, share nothing with release 1.0's layout and
-# its ECOs, so they run beside the other steps, and their logs follow at
-# the end.
-CI_BESIDE = function release
+# Sign-off's function checks of release 2.0 (lock, bench, coverage and
+# mutants) and the simulation tests of its RTL share nothing with the
+# layout, so they run beside it, and their logs follow at the end.
+# The patched source copies are made first, and the steps beside the
+# layout never make them again, so that no two makes write one hash file.
+CI_BESIDE = function tests
 CI_LOG    = build/ci
+CI_TREES  = $(RELEASE_DESIGN) $(RELEASE_PRIOR_DESIGN) $(LOCK_DESIGN)
+CI_KEEP   = $(foreach tree,$(CI_TREES),-o $(dir $(tree))tree.sha256)
 
 ci:
-	@mkdir -p $(CI_LOG); \
-	for step in $(CI_BESIDE); do \
+	@mkdir -p $(CI_LOG)
+	$(MAKE) --no-print-directory $(CI_TREES)
+	@for step in $(CI_BESIDE); do \
 	  ( start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory ci-$$step > $(CI_LOG)/$$step.log 2>&1; then echo 0; else echo 1; fi \
+	    if $(MAKE) --no-print-directory $(CI_KEEP) ci-$$step > $(CI_LOG)/$$step.log 2>&1; then echo 0; else echo 1; fi \
 	      > $(CI_LOG)/$$step.status; \
 	    echo "ci: step $$step took $$(( $$(date +%s) - start )) s" >> $(CI_LOG)/$$step.log ) & \
 	done; \
@@ -510,46 +524,31 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/$(DESIGN_NAME).function
+ci-function: $(RELEASE_DESIGN)
+	signoff run signoff/$(DESIGN_NAME)_$(RELEASE_NAME).toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(DESIGN_NAME)-$(RELEASE_NAME).function
 
-ci-xcheck: xcheck
-
-ci-final: final
-
-ci-equiv: equiv
-
-ci-early: early
-
-ci-check: check
-
-ci-eco: eco-$(ECO_NAME)
-
-ci-eco-equiv:
-	$(MAKE) --no-print-directory -j 2 eco-$(ECO_NAME)-check
-
-ci-spares: spare-check
-
-ci-lock:
-	$(MAKE) --no-print-directory -j 2 eco-$(LOCK_NAME)-check
-	$(MAKE) --no-print-directory inject-miss
-
-# Release 2.0 through detailed routing and the GDS, its early sign-off, the
-# floorplan, scan and spare checks of its placed design, the proof of its
-# final netlist against its RTL, and the injection case. The steps run one
-# after another, since each make of the release rewrites its stages' hash
-# files.
-ci-release:
-	$(MAKE) --no-print-directory release-final
-	$(MAKE) --no-print-directory release-early
-	$(MAKE) --no-print-directory release-check
-	$(MAKE) --no-print-directory release-proof
+# The four-state reset run, the injection and mend tests on release 2.0's
+# RTL, and their misses on the RTL before each fix
+ci-tests: $(RELEASE_DESIGN)
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(RELEASE_RTL_FILES)" XCHECK_BENCH=$(RELEASE_TREE)/tests/xcheck_tb.sv \
+	  XCHECK_DIR=build/checks/xcheck_$(RELEASE_NAME)
 	$(MAKE) --no-print-directory inject-check INJECT_DESIGN=$(RELEASE_DESIGN)
+	$(MAKE) --no-print-directory inject-miss
+	$(MAKE) --no-print-directory mend-check
+	$(MAKE) --no-print-directory mend-miss
 
-ci-layout: final
-	signoff run signoff/$(DESIGN_NAME).toml --only macros,grid,routing,slack \
-	  --out build/signoff/$(DESIGN_NAME).layout
+ci-final: release-final
+
+ci-early: release-early
+
+ci-check: release-check
+
+ci-equiv: release-proof
+
+ci-layout: release-final
+	signoff run signoff/$(DESIGN_NAME)_$(RELEASE_NAME).toml --only macros,grid,routing,slack \
+	  --out build/signoff/$(DESIGN_NAME)-$(RELEASE_NAME).layout
 
 clean:
 	rm -rf $(BUILD_DIR)

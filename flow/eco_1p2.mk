@@ -126,7 +126,7 @@ spare-checks: eco-$(SPARE_NAME)-check
 SPARE_SIGNOFF_DIR = build/signoff/$(DESIGN_NAME)-$(SPARE_NAME)
 
 $(SPARE_SIGNOFF_DIR)/report.json:
-	$(MAKE) signoff
+	$(MAKE) signoff-releases
 
 $(SPARE_BUILD)/handoff/spares.csv: $(SPARE_FINAL).gds scripts/check_spares flow/eco_1p2.mk
 	@mkdir -p $(@D)

@@ -129,7 +129,7 @@ lock-checks: eco-$(LOCK_NAME)-check lock-synth
 LOCK_SIGNOFF_DIR = build/signoff/$(DESIGN_NAME)-$(LOCK_NAME)
 
 $(LOCK_SIGNOFF_DIR)/report.json:
-	$(MAKE) signoff
+	$(MAKE) signoff-releases
 
 $(LOCK_BUILD)/handoff/spares.csv: $(LOCK_FINAL).gds scripts/check_spares $(LOCK_PLAN)
 	@mkdir -p $(@D)

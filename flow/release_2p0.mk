@@ -165,8 +165,12 @@ RELEASE_SIGNOFF_DIR = build/signoff/$(DESIGN_NAME)-$(RELEASE_NAME)
 release-clock: $(RELEASE_SIGNOFF_DIR)/report.json
 	$(MAKE) --no-print-directory clock-tree clock-slew BUILD_DIR=$(RELEASE_BUILD) SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR)
 
+# A make of release 2.0's views names this folder as its SIGNOFF_DIR, whose
+# rule in the Makefile then stands for this one.
+ifneq ($(SIGNOFF_DIR),$(RELEASE_SIGNOFF_DIR))
 $(RELEASE_SIGNOFF_DIR)/report.json:
 	$(MAKE) signoff
+endif
 
 # Release 2.0's views, with the spare table, from its layout and its own
 # sign-off run

@@ -666,7 +666,8 @@ given in the following table. Sign-off's crossing check of run 15 found all
    * - qualified
      - request data (``write_q``, ``wdata_q``, ``addr_q`` of
        ``u_control.u_ahb``)
-     - held from the request's rise until the acknowledge falls
+     - copied once by the core after the synchronized request has risen,
+       and held by the fabric while the request is high
      - 47
    * - qualified
      - answer data (``error_q``, ``rdata_q`` of ``u_control.u_bridge``)
@@ -748,9 +749,9 @@ Step   Action
        follow the frames.
 =====  ======================================================================
 
-With ``enable`` clear no pass runs, so each coefficient write inserts the 6
-to 10 wait states of a register access, and a full load takes about 1.2 to
-1.8 ms at 50 MHz (estimate, not measured).
+With ``enable`` clear no pass runs, so each coefficient write inserts the 4
+to 7 wait states of a register access, and a full load takes about 0.8 to
+1.3 ms at 50 MHz (estimate, not measured).
 
 A core reset clears every register, ``coef_valid`` included, and restarts
 the history from zero. The coefficient SRAMs keep their contents, but the
@@ -763,6 +764,10 @@ it.
 A fabric reset alone leaves the block supervising and its registers
 unchanged. A write in flight at the reset is performed whole or not at all,
 so software reads that register back and writes it again where it differs.
+From release 2.0 on, a coefficient write that waits for the full write
+buffer is dropped by the reset. In releases 1.0 to 1.2.1 it is performed
+when the buffer frees, and the first access after the reset waits for it,
+up to one pass.
 
 10 Not run, open and estimated
 ==============================
@@ -1040,8 +1045,8 @@ scan chain 9, which is one flop longer than in release 1.2 (1,300 flops).
 ================================
 
 Release 2.0 is release 1.2.1's function, trip record and configuration
-lock included, in a new layout made for lower power (design specification,
-section 15). Its outline, ports, pin shapes and their order are release
+lock included, with the three corrections of section 14.2, in a new layout
+made for lower power (design specification, section 15). Its outline, ports, pin shapes and their order are release
 1.2.1's, which sign-off's ``[frozen]`` check holds, and so are its supply
 pins and grid, so the chip takes it in release 1.2.1's place with no change
 to its floorplan or grid. Inside the outline every cell, wire and scan
@@ -1060,8 +1065,11 @@ for the registers that run in every cycle. Its power in sign-off's workload
 run at 114 MHz is given in section 14.4, beside release 1.2.1's. The chip's
 supply and IR budgets, written for release 1.0's figures, hold with room.
 
-14.2 Error injection
---------------------
+14.2 Corrections
+----------------
+
+Release 2.0 corrects three behaviours of the earlier releases, which the
+interface specification gives with the release from which each holds.
 
 From release 2.0 on, every accepted ECC_INJECT write replaces the injection
 setting of every bank: a bank armed by an earlier write is disarmed, and
@@ -1071,6 +1079,22 @@ a time and waits for ``armed`` to read 0 sees no difference. A bank armed
 earlier can still inject in the three clock cycles that the write takes to
 reach it. A write that the lock refuses changes nothing, as in release
 1.2.1.
+
+A history word with two bits in error is written back with valid check bits
+by the read that finds it, so ECC_UNCORRECTED counts it once (interface
+specification, section 4.4). In the earlier releases a word that is only
+read, such as a running sum between block closes, is counted at every read,
+and at production lengths one error in a 6 min sum can drive the count to
+65,535. Software that treats any count above zero as a fault sees no
+difference.
+
+A coefficient write that waits for the full write buffer when a fabric reset
+reaches the core is dropped, and an access in the first cycle after the
+release gets the wait states of any register access (interface
+specification, section 6). In the earlier releases the write is still
+performed after the reset, and that first access can wait up to one pass.
+Software that reads back and writes again what a fabric reset may have cut
+(section 9) needs no change.
 
 14.3 Spare cells
 ----------------

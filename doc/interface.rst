@@ -52,7 +52,9 @@ Port                    Dir    Clock  Function
 ======================  =====  =====  ==========================================
 
 The AHB-Lite inputs HBURST, HPROT and HMASTLOCK are not used and have no
-port. ``scan_out`` is low in functional mode.
+port. ``scan_out`` is low in functional mode. Each clock runs at most at its
+rated rate, and ``clk`` at least twice as fast as ``hclk``, which the minimum
+length of ``hresetn`` needs (section 6).
 
 3 Data path
 ===========
@@ -150,8 +152,8 @@ Word   Bits        Content
 =====  ==========  ====================================================
 0      31:16       n mod 65,536
 0      15:4        zero
-0      3:0         ``fault`` and the three trips of this frame, bits as in
-                   section 5.3
+0      3:0         ``fault`` as it stands when word 0 is sent, and the three
+                   trips of this frame, bits as in section 5.3
 1      31:0        sat32 of the worst 10 s margin
 2      31:0        sat32 of the worst 6 min margin
 3      31:0        sat32 of the worst predictive margin
@@ -172,8 +174,9 @@ transfers (HSIZE 010) at word-aligned addresses are legal. A transfer is
 taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and
 IDLE and BUSY transfers get a zero-wait OKAY. Every register lives in the
 core domain, so each access inserts wait states until the core has performed
-it, normally 6 to 10 ``hclk`` cycles. An access gets the two-cycle ERROR
-response, and has no effect, in the cases below:
+it, normally 4 to 7 ``hclk`` cycles. An access gets the two-cycle ERROR
+response, and has no effect, in the cases below, except that a coefficient
+write cut by a core reset may still reach its SRAM:
 
 - a size other than word, or an address that is not word-aligned;
 - an address that is not mapped, or a write to a read-only register;
@@ -214,7 +217,8 @@ Address          Name                Access  Content
 0x0050-0x007C    LIMIT_LO, LIMIT_HI  RW      L[c][f] bits [31:0] at 0x0050 + 8·(3c + f),
                                              bits [47:32] in [15:0] of the next word
 0x8000-0xFFFC    COEF                RW      c_v,t in [15:0] at 0x8000 + 4·(64v + t),
-                                             read sign-extended
+                                             read sign-extended; bits [31:16] of a
+                                             write are ignored
 ===============  ==================  ======  ==========================================
 
 The reset values are zero, except the lengths, which reset to the production
@@ -236,9 +240,11 @@ while ``coef_valid`` would be 0, or when it sets ``reinit`` while ``enable``
 is 1 or would be 1.
 
 STATUS shows ``enabled``, ``coef_valid`` and the latched ``fault`` flag.
-``supervising`` is 1 once a boundary evaluated since ``enable`` was last set
-has completed its frame, and 0 while the trip flags are held, and
-``pass_active`` is 1 while any evaluation runs.
+``supervising`` is 1 from the cycle in which word 0 of the frame of the
+first boundary evaluated since ``enable`` was last set is sent, and 0 while
+the trip flags are held. ``pass_active`` is 1 from an evaluated boundary
+until its frame has been sent, also while its pass waits for the previous
+one.
 
 4.3 Programmable lengths
 ------------------------
@@ -269,7 +275,9 @@ Every history word carries a (64,57) SEC-DED code, with the value in bits
 the word address [9:0], the bank [12:10], bit a [21:16], bit b [29:24],
 ``double`` [30] and ``armed`` [31]. While ``armed`` is 1, the next write by
 that bank to that address stores the word with bit a inverted, and bit b as
-well when ``double`` is 1. ``armed`` then reads 0.
+well when ``double`` is 1. ``armed`` then reads 0. A sweep's write of the
+armed word is such a write. When bit b equals bit a, that one bit is
+inverted.
 
 Each accepted ECC_INJECT write replaces the setting: a bank that an earlier
 write armed is disarmed, and only the bank that the write names is armed,
@@ -281,7 +289,11 @@ the armed word or a core reset.
 The next read of a word with one bit in error corrects it, uses the
 corrected value, writes the word back corrected and counts one in
 ECC_CORRECTED. A read of a word with two bits in error counts one in
-ECC_UNCORRECTED and latches ``fault``. The history is then no longer exact,
+ECC_UNCORRECTED and latches ``fault``, and writes the word back with valid
+check bits, so that no later read counts it again. The write-back holds from
+release 2.0 on. In releases 1.0 to 1.2.1 a read that does not write its word
+leaves the two bits in error, and every later read counts one more, until
+the next write of the word. The history is then no longer exact,
 and the margins that follow are not specified. Only the end of an
 initialization sweep clears ``fault`` and both counts. The counts stop at
 65,535.
@@ -316,10 +328,11 @@ the trip flags show the result of boundary n at most 2,084 cycles
 
 ``trip_flags`` are [0] 10 s, [1] 6 min, [2] predictive and [3] fault. All
 four are 1 during a core reset, while ``enable`` is 0, and from the setting
-of ``enable`` until the first boundary evaluated after it completes its
-frame. After that, bits [2:0] take the trip of each form from each frame, in
-the cycle in which its word 0 is sent, and bit 3 shows the latched ``fault``
-flag at once. Clearing ``enable`` sets all four within the access that
+of ``enable`` until word 0 of the frame of the first boundary evaluated
+after it is sent. From that cycle on, bits [2:0] take the trip of each form
+from each frame, in the cycle in which its word 0 is sent, and bit 3 shows
+the latched ``fault`` flag at once. Writing 1 to ``enable`` while it is 1
+does not set it again, so the flags are not held. Clearing ``enable`` sets all four within the access that
 clears it. A pass that was started before ``enable`` was cleared still sends
 its frame, but does not release the flags.
 
@@ -346,8 +359,10 @@ synchronizer in the ``clk`` domain. It clears every register, including
 ``coef_valid``, stops sample acceptance, sets all trip flags and drops every
 pass. On release, an initialization sweep writes every history word to zero
 with valid check bits, which ends about 2,050 ``clk`` cycles after ``rst_n``
-rises. The fabric side meanwhile answers every access with ERROR. The
-coefficient SRAMs keep their contents, which are not trusted until
+rises. The fabric side meanwhile answers every access with ERROR, until the
+end of the sweep has crossed into ``hclk`` through a two-flop synchronizer,
+2 to 3 ``hclk`` cycles after the sweep ends. The coefficient SRAMs keep
+their contents, which are not trusted until
 ``coef_valid`` is set again. ``rst_n`` must stay low for at least 4 ``clk``
 cycles.
 
@@ -357,13 +372,22 @@ its side of the handshake, and a transfer in the first cycle after its
 release is answered normally. The core keeps supervising. A request that the
 core holds but has not performed when the fabric reset reaches it is
 dropped. A register or coefficient write is performed when the core takes
-it, so a write in flight is either performed whole or not at all.
-``hresetn`` must stay low for at least 2 ``hclk`` cycles.
+it, so a write in flight is either performed whole or not at all. A
+coefficient write that waits for the full write buffer (section 5.4) is not
+yet performed, so it is dropped, and an access in the first cycle after the
+release gets the wait states of any access. This holds from release 2.0 on.
+In releases 1.0 to 1.2.1 the core still performs such a write when the
+buffer frees, up to one pass after the reset, and the first access after
+the release waits for it. ``hresetn`` must stay low for at least 2 ``hclk``
+cycles.
 
-An initialization sweep is also started by CTRL.reinit. It loads the
+An initialization sweep is also started by CTRL.reinit. It starts once the
+history work of the last accepted vector has ended, at most N ``clk``
+cycles after the write, and then takes 2,048 cycles, with N the longest
+work of one vector (design specification, section 3.4). It loads the
 programmed lengths, clears the history, INTERVAL_COUNT, the counts and
-``fault``, and counts vectors from zero again. Passes started before it
-still send their frames.
+``fault``, and counts vectors from zero again. Every boundary evaluated
+before it still gets its pass and frame.
 
 7 Ordering
 ==========
@@ -381,9 +405,13 @@ coefficient read during a pass               answered within one pass
 coefficient write during a pass              posted, performed between passes
 second write while the buffer is full        waits for the buffer, at most one pass
 access during core reset or a sweep          ERROR, no effect
-core reset during an access                  ERROR or OKAY, either order; a write is
-                                             lost with the reset
-fabric reset with a request in the core      dropped unless performed
+core reset during an access                  ERROR or OKAY, either order; a register
+                                             write is lost with the reset, a
+                                             coefficient write may have reached its
+                                             SRAM
+fabric reset with a request in the core      dropped unless performed; releases 1.0
+                                             to 1.2.1 perform a held coefficient
+                                             write (section 6)
 register write near a boundary               the boundary uses the old or the new
                                              value, either order
 enable set                                   from the next boundary
@@ -420,8 +448,8 @@ TRIP_FIRST gets ERROR, like any write to a read-only register.
 8.2 Resets and sweeps
 ---------------------
 
-- A core reset clears both registers. An access in the first cycle after the
-  core's reset and sweep end reads them as zero.
+- A core reset clears both registers. The first access answered OKAY after
+  the core's reset and sweep reads them as zero.
 - A fabric reset does not touch them: they are in the core domain, which
   keeps supervising.
 - An initialization sweep leaves both unchanged, so that no recorded trip is
@@ -511,8 +539,8 @@ write, since that needs no access.
 ----------
 
 - A core reset clears ``lock``. Accesses during the reset and the sweep that
-  follows get ERROR (section 6), and an access in the first cycle after the
-  core's reset and sweep end reads ``lock`` as 0 and may set it again.
+  follows get ERROR (section 6), and the first access answered OKAY after
+  the core's reset and sweep reads ``lock`` as 0 and may set it again.
 - A fabric reset alone leaves ``lock`` set, and a write in the first cycle
   after its release is refused with ERROR.
 

@@ -365,7 +365,10 @@ of the pass once the first term is written.
 A read that finds a single-bit error uses the corrected value, writes the
 word back corrected and counts it once. A read-only micro-op becomes a
 write-back for this. An uncorrectable word is written back with valid check
-bits like any other, so the wrong value would look good to every later read.
+bits like any other, so it is counted once and the wrong value would look
+good to every later read. Releases 1.0 to 1.2.1 write back a read-only
+micro-op's word only after a correction, so there an uncorrectable word that
+is only read is counted again at every read until its next write.
 The fault flag is therefore latched on any uncorrectable history word, shows
 at once on trip flag 3, and is cleared only by the end of an initialization
 sweep, never by a pass or a register write.
@@ -463,7 +466,8 @@ the same, so a register write near a boundary gives one set or the other,
 never a mix.
 
 All four trip flags are 1 during a core reset, whenever ``enable`` is 0, and
-until the first pass captured after ``enable`` was set completes its frame.
+until word 0 of the frame of the first boundary evaluated after ``enable``
+was set is sent.
 A pass that started before ``enable`` was cleared still sends its frame but
 does not release the flags. Bit 3 follows the latched fault at once.
 Vectors are still accepted and summed while ``enable`` is 0, so the history
@@ -510,7 +514,11 @@ reset is never performed.
 
 ``hresetn`` is also synchronized into the core domain. A fabric reset, or a
 request that falls before it is answered, drops a pending request that the
-core has not performed. A core-ready level (core out of reset and no sweep
+core has not performed. A coefficient access that waits in the core is
+withdrawn by an abort to the coefficient store, which takes a waiting write
+into its buffer only while no abort is raised. Releases 1.0 to 1.2.1 abort
+only a waiting read and drain a waiting write, which the store then performs
+when its buffer frees. A core-ready level (core out of reset and no sweep
 running) is synchronized into ``hclk``. While it is low the subordinate
 answers ERROR without raising a request, and a request in flight when it
 falls ends in ERROR.
@@ -649,7 +657,9 @@ following table, with its minimum length and the reason for that length.
    * - ``hresetn``
      - Clears the subordinate and its side of the handshake. The core keeps
        supervising. A request that the core holds and has not performed is
-       dropped, and a write in flight is performed whole or not at all.
+       dropped, a coefficient write held by the full buffer included (from
+       release 2.0 on, section 5), and a write in flight is performed whole
+       or not at all.
      - 2 ``hclk`` cycles
      - The pulse spans at least four ``clk`` edges. The core needs three of
        them, two to synchronize the fallen request and one to lower its

@@ -62,7 +62,7 @@ reason = "the fabric reset asserts at once and is released through the core's re
 scheme = "qualified"
 from   = ["u_control.u_ahb.write_q", "u_control.u_ahb.wdata_q", "u_control.u_ahb.addr_q"]
 to     = ["u_control.u_bridge.write_q", "u_control.u_bridge.wdata_q", "u_control.u_bridge.addr_q"]
-reason = "captured by the core only after the synchronized request has risen, and held until the acknowledge falls"
+reason = "copied once by the core after the synchronized request has risen, and held by the fabric while the request is high"
 
 # answer data, held while the acknowledge is high
 [[crossing]]

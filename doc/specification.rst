@@ -2464,8 +2464,11 @@ a spare register, global routing ends with no overflow, and the slew at
 every clock pin of the tree is at most 150 ps at every corner and mode,
 measured by the project's own check on the final layout.
 
-15.4 Correction of ECC_INJECT
------------------------------
+15.4 Corrections
+----------------
+
+Release 2.0 corrects three behaviours of the earlier releases, each
+against the interface specification.
 
 In releases 1.0 to 1.2.1, an ECC_INJECT write that leaves ``armed`` 0, or
 arms another bank, does not disarm a bank that an earlier write armed, so
@@ -2481,6 +2484,34 @@ next write of the armed word stores it unchanged, and that bank 6's
 injection does take effect. ``make inject-miss`` shows both cases failing
 on release 1.2.1's patched RTL, and ``make inject-check`` passes on release
 2.0's.
+
+In releases 1.0 to 1.2.1, a read-only micro-op writes its word back only
+after a single-bit correction, so a word with two bits in error that is
+only read keeps its check bits and is counted in ECC_UNCORRECTED at every
+read, until its next write (interface specification, section 4.4). At
+production lengths the 10 s sum is read at every boundary of a 250 ms
+block and the 6 min sum at every boundary of a 6 s period, so one error
+drives the count to 65,535. From release 2.0 on, the uncorrectable read
+also writes the word back, with its value as read and valid check bits, so
+it is counted once, as section 3.7 gives. The fault flag is latched by the
+read as before. ``tests/ecc_write_back_tb.sv`` arms a double error in the
+10 s sum of one term at test lengths, lets the next block close write it
+and the following boundaries read it, and reads ECC_UNCORRECTED as 1.
+
+In releases 1.0 to 1.2.1, the bridge aborts a waiting coefficient read on a
+fabric reset, but drains a waiting write until the store takes it. A write
+held for the full buffer is therefore performed after the reset, up to one
+pass later, and the access in the first cycle after the release waits for
+it, against section 6 of the interface specification. From release 2.0 on,
+the bridge raises the abort for both and returns to idle, and the store,
+which takes a waiting write into its buffer only while no abort is raised,
+drops it. ``tests/fabric_drop_tb.sv`` holds a write behind the full buffer
+during back-to-back passes, cuts it with a 2-cycle fabric reset at five
+points of its wait, and checks that a SHIFT read in the first ``hclk``
+cycle after each release takes at most 7 wait states and that the held
+write is not performed. ``make mend-miss`` shows both benches failing on
+release 2.0's RTL before the correction, on these checks alone, and ``make
+mend-check`` passes on release 2.0's.
 
 15.5 RTL and its proof
 ----------------------
@@ -2500,16 +2531,21 @@ into one, so bank 0 alone keeps them and every bank reads them.
 its own to each bank, which clears the bank's ``armed``, and an arm in the
 same cycle wins. A completion that arrives within seven cycles of the write
 comes from the old setting and is dropped, so it cannot clear the new
-``armed`` bit. Synthesis gives 96,502 cells, the SRAMs aside, 20,843
-registers and 540 clock gates, against release 1.2.1's 99,917, 20,835 and
-472.
+``armed`` bit. ``eco/2p0/03_uncorrectable_write_back_rtl.patch`` and
+``eco/2p0/04_fabric_reset_drop_rtl.patch`` carry the other two corrections,
+in the bank's write enable and in the bridge's request state. Synthesis
+gives 96,392 cells, the SRAMs aside, 20,842 registers and 540 clock gates,
+against release 1.2.1's 99,917, 20,835 and 472.
 
 ``make release-rtl-proof`` proves release 2.0's RTL equal to release
 1.2.1's patched RTL in two steps, since the equivalence checker takes no
 RTL as its candidate. Release 2.0's synthesis netlist is first proved equal
-to its own RTL, and then to release 1.2.1's RTL with the registers of the
+to its own RTL, and then to release 1.2.1's RTL with the patches of the
+two later corrections of section 15.4 on top, and with the registers of the
 following table cut to inputs common to both designs, as listed in the
-checker's cut file. Both proofs take registers as free, as the final
+checker's cut file. The two patches apply to release 1.2.1's RTL as they
+stand, so the proof shows that release 2.0 differs from release 1.2.1 in
+those corrections and the cut registers alone. Both proofs take registers as free, as the final
 netlist's proof does, since synthesis merges copies of registers.
 
 ==============================================  ======  ==========================================

@@ -76,33 +76,9 @@ module ecc_write_back_tb;
 
   `include "sarm_drivers.svh"
 
-  int    failures;
   string name = "ecc_write_back";
 
-  function automatic void fail(input string reason);
-    failures++;
-    $display("%s: case 1 FAIL: %s", name, reason);
-    $error("%s: %s", name, reason);
-  endfunction
-
-  task automatic write_register(input logic [15:0] address, input string register,
-                                input logic [31:0] value);
-    logic [31:0] unused;
-    logic        error;
-    bus_transfer(1'b1, address, value, unused, error);
-    if (error !== 1'b0) begin
-      fail($sformatf("%s write %h answered with error %b", register, value, error));
-    end
-  endtask
-
-  task automatic read_register(input logic [15:0] address, input string register,
-                               output logic [31:0] data);
-    logic error;
-    bus_transfer(1'b0, address, 'x, data, error);
-    if (error !== 1'b0) begin
-      fail($sformatf("%s read answered with error %b", register, error));
-    end
-  endtask
+  `include "sarm_checks.svh"
 
   // Channel c: I = 200 + 37c, Q = 53c - 150, so that every term is nonzero
   function automatic logic [191:0] test_vector();
@@ -138,7 +114,6 @@ module ecc_write_back_tb;
   logic [31:0] intervals;
   logic        error;
   int          polls;
-  int          refused;
   int          next_frame;
   bit          ready;
 
@@ -148,11 +123,8 @@ module ecc_write_back_tb;
              name, INJECT_BANK, INJECT_TERM, INJECT_WORD, BIT_A, BIT_B, ARM_BOUNDARY, INJECT);
 
     // Power-up and its sweep
-    power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
-    wait_core_ready(READY_POLLS, polls, ready);
-    if (!ready) begin
-      fail($sformatf("the port answered ERROR for %0d STATUS reads after the core reset", polls));
-    end
+    case_number = 1;
+    start_checked(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES, READY_POLLS);
 
     // Test lengths, loaded by a sweep
     write_register(ADDR_INTERVAL_LEN, "INTERVAL_LEN", INTERVAL_VECTORS);
@@ -178,10 +150,7 @@ module ecc_write_back_tb;
     end
 
     // Coefficients and the evaluation set
-    load_coefficients(refused);
-    if (refused != 0) begin
-      fail($sformatf("%0d coefficient writes not answered OKAY", refused));
-    end
+    load_coefficients_checked();
     write_register(ADDR_CTRL, "CTRL", CTRL_COEF_VALID);
     write_register(ADDR_SHIFT, "SHIFT", SHIFTS);
     write_register(ADDR_KFACTOR, "KFACTOR", K_FACTOR);
@@ -243,19 +212,7 @@ module ecc_write_back_tb;
                      status, trip_flags, word));
     end
 
-    if (failures == 0) begin
-      $display("%s: PASS", name);
-    end else begin
-      $error("%s: FAIL, %0d check%s failed", name, failures, (failures == 1) ? "" : "s");
-    end
-    $finish;
-  end
-
-  // A bus, sweep or frame wait with no end fails here
-  initial begin
-    #(TIMEOUT_NS);
-    fail($sformatf("time-out after %0.0f ns", TIMEOUT_NS));
-    $finish;
+    finish_bench();
   end
 
 endmodule

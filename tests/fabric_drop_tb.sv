@@ -38,25 +38,9 @@ module fabric_drop_tb;
 
   `include "sarm_drivers.svh"
 
-  int    failures;
-  int    case_number;
   string name = "fabric_drop";
 
-  function automatic void fail(input string reason);
-    failures++;
-    $display("%s: case %0d FAIL: %s", name, case_number, reason);
-    $error("%s: case %0d: %s", name, case_number, reason);
-  endfunction
-
-  task automatic write_register(input logic [15:0] address, input string register,
-                                input logic [31:0] value);
-    logic [31:0] unused;
-    logic        error;
-    bus_transfer(1'b1, address, value, unused, error);
-    if (error !== 1'b0) begin
-      fail($sformatf("%s write %h answered with error %b", register, value, error));
-    end
-  endtask
+  `include "sarm_checks.svh"
 
   // A coefficient read returns its 16 bits sign-extended
   task automatic expect_coefficient(input int vop, input int term, input logic [15:0] value,
@@ -185,25 +169,15 @@ module fabric_drop_tb;
   logic [31:0] data;
   logic [31:0] word;
   logic        error;
-  int          polls;
-  int          refused;
   int          waits;
-  bit          ready;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
 
     // Power-up, coefficients, enable
     case_number = 0;
-    power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
-    wait_core_ready(READY_POLLS, polls, ready);
-    if (!ready) begin
-      fail($sformatf("the port answered ERROR for %0d STATUS reads after the core reset", polls));
-    end
-    load_coefficients(refused);
-    if (refused != 0) begin
-      fail($sformatf("%0d coefficient writes not answered OKAY", refused));
-    end
+    start_checked(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES, READY_POLLS);
+    load_coefficients_checked();
     write_register(ADDR_CTRL, "CTRL", CTRL_COEF_VALID);
     write_register(ADDR_SHIFT, "SHIFT", SHIFTS);
     write_register(ADDR_CTRL, "CTRL", CTRL_ENABLE);
@@ -235,19 +209,7 @@ module fabric_drop_tb;
       fail($sformatf("STATUS %h with error %b after the fabric resets", status, error));
     end
 
-    if (failures == 0) begin
-      $display("%s: PASS", name);
-    end else begin
-      $error("%s: FAIL, %0d check%s failed", name, failures, (failures == 1) ? "" : "s");
-    end
-    $finish;
-  end
-
-  // A bus or frame wait with no end fails here
-  initial begin
-    #(TIMEOUT_NS);
-    fail($sformatf("time-out after %0.0f ns", TIMEOUT_NS));
-    $finish;
+    finish_bench();
   end
 
 endmodule

@@ -18,7 +18,9 @@ record of release 1.1 was specified, verified and laid out as an ECO. Rows
 U1 and U2 hold the faults found in release 1.1's sign-off goals and while
 the spare cells of release 1.2 were planned and laid out. Rows V1 to V4
 hold the faults found while the lock of release 1.2.1 was specified and
-planned on the spare cells. Each row gives
+planned on the spare cells, and row V5 one found later in every release.
+Rows W1 and W2 hold faults of release 2.0's RTL found by reading it against
+the interface specification. Each row gives
 the failing case, its severity, the fix now in the design specification (SAR
 supervisor: design specification) and the interface specification (SAR
 supervisor: ports and registers), and the test or run that covers it.
@@ -354,6 +356,35 @@ written. The findings are listed in the following table.
        ``armed`` may read 0. The interface specification, section 4.4,
        gives no outcome for such a write.
      - low
-     - None in the released masks. The design specification, section
-       14.6, and the integration notes, section 13.1, state it for software.
-     - None; found by reading the RTL, not run
+     - Corrected in release 2.0: every accepted ECC_INJECT write replaces
+       the setting of every bank (design specification, section 15.4). The
+       earlier releases keep it, as the interface specification, section
+       4.4, states.
+     - ``make inject-check`` on release 2.0, and ``make inject-miss``,
+       which fails on release 1.2.1 (run 30)
+   * - W1
+     - Release 2.0 before its correction, and every earlier release. A
+       double error in a running sum that later boundaries only read, such
+       as S10 between block closes, keeps its check bits, since a read-only
+       micro-op writes back only after a correction, so ECC_UNCORRECTED
+       counts it at every read and can reach 65,535 from one error.
+     - medium
+     - The uncorrectable read also writes the word back with valid check
+       bits, so it is counted once (design specification, sections 3.7 and
+       15.4; interface specification, section 4.4).
+     - ``make mend-check`` (``tests/ecc_write_back_tb.sv``: 1 count), and
+       ``make mend-miss``, 8 counts before the correction (run 31)
+   * - W2
+     - Release 2.0 before its correction, and every earlier release. A
+       coefficient write held by the full buffer is drained, not dropped,
+       by a fabric reset, so it is performed after the reset and the access
+       in the first cycle after the release waits up to one pass (869 wait
+       states at 4 lanes) against the interface specification, section 6.
+     - medium
+     - The bridge aborts a waiting write as it does a read and returns to
+       idle, and the store takes a write into its buffer only without an
+       abort (design specification, sections 5 and 15.4).
+     - ``make mend-check`` (``tests/fabric_drop_tb.sv``: the write dropped,
+       6 wait states at five points of the wait), and ``make mend-miss``,
+       861 to 877 wait states and the write performed before the correction
+       (run 31)

@@ -59,3 +59,18 @@ sarm-1p2p1,setup_slack_ns,0.311387
 sarm-1p2p1,synth_cells,99917
 sarm-1p2p1,timed_endpoints,87299
 sarm-1p2p1,wire_length_um,8.11408e+06
+sarm-2p0,bench_trip_latency_cycles,2076
+sarm-2p0,bench_vop_cycles,2048
+sarm-2p0,cell_area_um2,2.43009e+06
+sarm-2p0,core_area_um2,7.73997e+06
+sarm-2p0,die_area_um2,7.9856e+06
+sarm-2p0,excepted_endpoints,184
+sarm-2p0,exceptions,10
+sarm-2p0,hold_slack_ns,0.076917
+sarm-2p0,max_delays_ns,8.771
+sarm-2p0,period_ns,8.771
+sarm-2p0,power_mw,19.6169
+sarm-2p0,setup_slack_ns,0.967852
+sarm-2p0,synth_cells,96392
+sarm-2p0,timed_endpoints,87470
+sarm-2p0,wire_length_um,8.36361e+06

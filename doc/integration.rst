@@ -57,14 +57,16 @@ whole block.
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of release 1.0.1 to
-``build/sarm/handoff/``, those of release 1.1 to
+``make handoff`` writes the views of release 2.0 to
+``build/sarm_2p0/handoff/`` (section 14). ``make handoff-releases`` writes
+those of release 1.0.1 to ``build/sarm/handoff/``, those of release 1.1 to
 ``build/sarm_1p1/handoff/`` (section 11), those of release 1.2 to
 ``build/sarm_1p2/handoff/`` (section 12) and those of release 1.2.1 to
 ``build/sarm_1p2p1/handoff/`` (section 13). Each set comes from its final
 DEF and GDS and from its own sign-off run, by default
-``build/signoff/sarm``, ``build/signoff/sarm-1p1``,
-``build/signoff/sarm-1p2`` and ``build/signoff/sarm-1p2p1``.
+``build/signoff/sarm-2p0``, ``build/signoff/sarm``,
+``build/signoff/sarm-1p1``, ``build/signoff/sarm-1p2`` and
+``build/signoff/sarm-1p2p1``.
 ``make handoff-views SIGNOFF_DIR=DIR`` builds release 1.0.1's from another
 run. A clean checkout runs the whole
 sign-off first because its reports are missing. The target
@@ -821,7 +823,7 @@ as an ECO on the routed layout of release 1.0 (design specification,
 section 12). Its ports, pin shapes and their order, outline, supply pins
 and grid are those of release 1.0, which sign-off's ``[frozen]`` check holds
 in run 21, so the chip's floorplan and grid need no change. Its views are
-built by ``make handoff`` into ``build/sarm_1p1/handoff/``, beside those of
+built by ``make handoff-releases`` into ``build/sarm_1p1/handoff/``, beside those of
 release 1.0, from the ECO's layout and its own sign-off run, with the same
 names, corners and modes as section 2 gives, and the view check of section
 2.3 passes on each set.
@@ -881,7 +883,7 @@ of release 1.1, and so are the places of release 1.1's cells, the logic
 and the clock tree, which sign-off's ``[frozen]`` check holds, and the 16
 scan chains. The chip's floorplan, grid and software need no change.
 
-``make handoff`` builds release 1.2's views into ``build/sarm_1p2/handoff/``,
+``make handoff-releases`` builds release 1.2's views into ``build/sarm_1p2/handoff/``,
 beside those of releases 1.0.1 and 1.1, from its own layout and sign-off
 run, with the names, corners and modes of section 2. The netlists keep
 every spare and tie cell and the tie nets, the SPEF files carry the tie
@@ -987,7 +989,7 @@ those. The chip's floorplan and grid need no change. Software that never
 writes CTRL[3] sees release 1.2, apart from STATUS[6] and CTRL[3], which
 read the lock.
 
-``make handoff`` builds release 1.2.1's views into
+``make handoff-releases`` builds release 1.2.1's views into
 ``build/sarm_1p2p1/handoff/``, beside those of the other releases, from its
 own layout and sign-off run (``build/signoff/sarm-1p2p1``), with the names,
 corners and modes of section 2. Its netlists, parasitics, timing models
@@ -1110,19 +1112,19 @@ A metal-only fix of release 2.0 takes its spares as section 12.3 gives.
 ------------
 
 The figures of release 2.0 that the chip sees differently from release
-1.2.1 are given in the following table, from run 30's sign-off of the
-layout that ``make release-final`` builds, from which ``make handoff-2p0``
-built the views, which the view check holds together (27 files and the
-spare table, no miss).
+1.2.1 are given in the following table, from run 32's sign-off of the
+layout that ``make release-final`` builds from the corrected RTL, from
+which ``make handoff-2p0`` built the views, which the view check holds
+together (27 files and the spare table, no miss).
 
 ======================================  ===============  ===============
 Figure                                  Release 1.2.1    Release 2.0
 ======================================  ===============  ===============
-Power, workload run at 114 MHz          30.67 mW         18.80 mW
-Static IR drop, worst rail              0.032%           0.020%
-Clock insertion delay, slow corner      2.638 ns         2.762 ns
-Clock skew, all registers               0.773 ns         0.439 ns
-Port register skew                      0.225 ns         0.139 ns
-Setup slack, slow corner                +0.311 ns        +1.164 ns
-Hold slack, fast corner                 +0.082 ns        +0.087 ns
+Power, workload run at 114 MHz          30.67 mW         19.62 mW
+Static IR drop, worst rail              0.032%           0.047%
+Clock insertion delay, slow corner      2.638 ns         2.468 ns
+Clock skew, all registers               0.773 ns         0.452 ns
+Port register skew                      0.225 ns         0.180 ns
+Setup slack, slow corner                +0.311 ns        +0.968 ns
+Hold slack, fast corner                 +0.082 ns        +0.077 ns
 ======================================  ===============  ===============

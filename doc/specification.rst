@@ -1378,13 +1378,21 @@ the other three releases.
 ----------------
 
 Release 2.0 is release 1.2.1's function in a new layout made for lower
-power, with the ECC_INJECT correction of section 15.4. It is not declared
-yet. Run 30 signed off the layout that ``make release-final`` builds, on a
-clean checkout of commit ``ce358ed``, with ``SIGNOFF OPEN`` and 28 checks
-passed (section 15.8), and ``make handoff-2p0`` built and checked its
-views from that run. ``make signoff`` of all five releases from a clean
-checkout and the kit's extra DRC rules on its layout have still to be
-run.
+power, with the three corrections of section 15.4. It is the design that
+``make signoff``, ``make handoff`` and CI build and check, and it is not
+declared. Run 30 signed off the layout of its RTL before the last two
+corrections, and run 31 the layout that ``make release-final`` builds from
+the corrected RTL, with ``SIGNOFF OPEN`` and 28 checks passed (section
+15.8). The kit's extra DRC rules have not been run on its layout.
+
+Releases 1.0.1 to 1.2.1 keep their RTL, scripts and sign-off
+configurations in the tree. Their layouts are still built, since release
+2.0's ``[frozen]`` table reads release 1.2.1's final DEF, but their
+sign-offs and the project's checks of them run only with ``make
+signoff-releases``, and their views with ``make handoff-releases``, outside
+``make signoff``, ``make handoff`` and CI. They ran with ``make signoff``
+at commit ``1548b46`` (run 25) and, for release 1.2.1, ``1f59ba7`` (run
+26).
 
 12 Release 1.1: trip record
 ===========================
@@ -1415,8 +1423,8 @@ to a read-only register.
 12.2 Change as an ECO
 ---------------------
 
-Release 1.0's RTL, scripts and database stay as they are, so ``make`` still
-builds and ``make signoff`` still signs off release 1.0. The change is two
+Release 1.0's RTL, scripts and database stay as they are, so ``make final``
+still builds and ``make signoff-releases`` still signs off release 1.0. The change is two
 patches in ``eco/``, one for the RTL and one for the reference model, the
 testbench and the list of bench runs. ``make eco-tree`` copies the sources
 and applies them, and ``make eco-synth`` synthesizes the copy with the
@@ -1462,10 +1470,10 @@ routed layout: ports, pin shapes and their order, the outline, the
 placement of every cell and the clock tree must be unchanged, except the
 cells that the ECO adds and removes, which ``signoff/sarm_1p1_frozen.toml``
 lists. ``scripts/eco_frozen`` writes that list from the stage's reports,
-and ``make signoff`` fails when it is not the list of the layout just
-built. The ECO's own targets stand as goals, set from the stage's edit
-report before the sign-off run. ``make signoff`` runs the configuration
-of every release, release 1.0's first.
+and ``make signoff-releases`` fails when it is not the list of the layout
+just built. The ECO's own targets stand as goals, set from the stage's edit
+report before the sign-off run. ``make signoff-releases`` runs the
+configurations of releases 1.0.1 to 1.2.1, release 1.0's first.
 
 12.4 Verification
 -----------------
@@ -1972,13 +1980,13 @@ them. The rule for the bound is unchanged since run 22, which missed it
 with 185 clusters (1,958 against 2,758 rerouted nets). The placement of
 section 13.3 then gave 186 clusters and the goals of the table.
 
-Before the sign-off, ``make signoff`` runs the project's own checks of
-release 1.2. These are the spare check (``scripts/check_spares``, which
+Before the sign-off, ``make signoff-releases`` runs the project's own
+checks of release 1.2. These are the spare check (``scripts/check_spares``, which
 holds the mix, the ties, the tie nets, the unconnected outputs, the absence
 of spare pins on scan and clock nets, and the reach), the scan flush on
 release 1.1's chains, the proof that the final netlist equals release 1.1's
 patched RTL, the floorplan and scan check with the spare registers counted
-apart, and the loop report. ``make handoff`` builds release 1.2's views
+apart, and the loop report. ``make handoff-releases`` builds release 1.2's views
 beside those of the other releases, with the table of the spare cells
 (``spares.csv``, one row for each spare and tie cell with its instance,
 cell, cluster and place), which the view check holds to the final DEF
@@ -2172,8 +2180,8 @@ mask layer of release 1.2.1's GDS but Via1 to Via4 and Metal2 to Metal5
 with release 1.2's, and fails on any difference. The item stays in
 ``signoff/pending`` with that reason.
 
-The goals are those of section 14.3. Before the sign-off, ``make signoff``
-runs the project's own checks of release 1.2.1: the spare check with the
+The goals are those of section 14.3. Before the sign-off, ``make
+signoff-releases`` runs the project's own checks of release 1.2.1: the spare check with the
 plan (``scripts/check_spares --plan``: the spares in use are those of the
 plan, on the plan's nets, every moved load on its new net, and every other
 spare tied as in release 1.2), the scan flush on the changed chains, the
@@ -2646,35 +2654,36 @@ activity, so the combinational group comes out below sign-off's figure.
 15.8 Results
 ------------
 
-Release 2.0 is not declared yet. Its whole sign-off on a clean checkout of
-commit ``ce358ed`` (run 30), the layout that ``make release-final``
-builds, ended ``SIGNOFF OPEN`` with 28 checks passed, ``frozen``, ``rtl``, ``slack``, DRC and LVS
-among the checks passed. The figures of release 2.0 that differ from
-release 1.2.1 are given in the following table.
+Release 2.0 is not declared. Its whole sign-off from the working tree of
+commit ``9677577`` (run 31), the layout that ``make release-final`` builds
+from the corrected RTL, ended ``SIGNOFF OPEN`` with 28 checks passed,
+``frozen``, ``rtl``, ``slack``, DRC and LVS among the checks passed. The
+figures of release 2.0 that differ from release 1.2.1 are given in the
+following table.
 
 =======================================  ===============  ===============
 Figure                                   Release 1.2.1    Release 2.0
 =======================================  ===============  ===============
-Cells synthesized                        99,917           96,502
-Setup slack, slow corner                 +0.311 ns        +1.164 ns
-Hold slack, fast corner                  +0.082 ns        +0.087 ns
-Running-sum and lane loops               +1.775, +1.218   +1.760, +1.650
+Cells synthesized                        99,917           96,392
+Setup slack, slow corner                 +0.311 ns        +0.968 ns
+Hold slack, fast corner                  +0.082 ns        +0.077 ns
+Running-sum and lane loops               +1.775, +1.218   +1.595, +1.312
                                          ns               ns
-Clock skew                               0.773 ns         0.439 ns
-Clock pin slew, every pin, slow corner   235.4 ps         137.9 ps
+Clock skew                               0.773 ns         0.452 ns
+Clock pin slew, every pin, slow corner   235.4 ps         135.5 ps
 Scan chains                              1,295 to 1,325   1,302 to 1,303
-Spare reach, worst placed cell           182.8 µm         143.5 µm
-Power, workload run                      30.67 mW         18.80 mW
-Sequential power                         17.15 mW         6.76 mW
-Clock power                              10.58 mW         9.18 mW
-Static IR drop                           0.032%           0.020%
+Spare reach, worst placed cell           182.8 µm         142.1 µm
+Power, workload run                      30.67 mW         19.62 mW
+Sequential power                         17.15 mW         6.79 mW
+Clock power                              10.58 mW         9.94 mW
+Static IR drop                           0.032%           0.047%
 =======================================  ===============  ===============
 
 The power goal and the sequential goal are met. P1 to P4 saved 10.46 mW
-against 10.52 mW expected, and the clock tree 1.54 mW against 4.6 mW
-expected of P5 and P6, so the clock goal of 7.26 mW is missed by 1.92 mW:
-P5 went, and the tree that holds every clock pin under 150 ps at the slow
-corner is deeper and built of larger cells (run 30). A whole run of ``make
-signoff`` of all five releases from a clean checkout and the kit's extra
-DRC rules on release 2.0 have still to be run. The open
-items stand in ``signoff/pending``.
+against 10.52 mW expected (run 30), and the clock goal of 7.26 mW is
+missed by 2.68 mW: P5 went, and the tree that holds every clock pin under
+150 ps at the slow corner is deeper and built of larger cells. The layout
+of the corrected RTL, with the same settings, has 655 more clock buffers
+than run 30's and takes 0.77 mW more in the clock group (run 31). The kit's
+extra DRC rules have not been run on release 2.0. The open items stand in
+``signoff/pending``.

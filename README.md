@@ -10,7 +10,7 @@ L-shaped outline with a notch for the coupler receiver.
 
 ![Release 2.0's final layout with its spare cells](runs/sarm_2p0_layout.png)
 
-Release 2.0's final layout as `make release-final` builds it, signed off in run 30 (`make release-picture`),
+Release 2.0's final layout as `make release-final` builds it from the mended RTL, signed off in run 31 (`make release-picture`),
 cells coloured by unit and the spare clusters as the legend gives, placed
 with the design before its placement.
 
@@ -131,31 +131,35 @@ full buffer is performed after a fabric reset (`make mend-miss` on release
 
     make ci
 
-`make ci` runs the four-state reset check, the layout flow through detailed
-routing and the GDS, the equivalence proof, the early sign-off, the
-floorplan and scan check, the layout checks of the routed design, release
-1.1's ECO with its scan flush and proof, release 1.2's spare stage with the
-spare check, release 1.2.1's metal-only stage with its spare check, scan
-flush and proof, and the injection case's miss on release 1.2.1. Beside
-them run the function checks of sign-off and release 2.0's layout through
-detailed routing and the GDS, with its early sign-off, floorplan, scan and
-spare checks, the proof of its final netlist and the injection case. Its
-last line counts the steps passed and failed, and a miss in
-`signoff/pending` counts as open. On a clean checkout of commit `2612b59`
-with an empty HOME, alone on the machine at eight threads, it ended `ci: 12
-passed, 0 failed` in 1,301 s (22 minutes), within its aim of 30, and built
-the final DEFs of releases 1.0 to 1.2.1 to run 26's sums and release 2.0's
-to run 30's (run 30). The slowest steps are the layout checks (451 s),
-release 2.0 (339 s, beside the others) and the layout flow (247 s).
+`make ci` builds and checks release 2.0, the design that is handed off. It
+runs the layout flow through detailed routing and the GDS, the early
+sign-off of the placed design, the floorplan, scan and spare checks, the
+proof that the final netlist equals the RTL, and sign-off's layout checks
+of the routed design. Beside them run sign-off's function checks of
+release 2.0 (`signoff/sarm_2p0.toml`: lock, bench, coverage and mutants)
+and its simulation tests: the four-state reset check, the injection and
+mend tests, and their misses on the RTL before each fix. Its last line
+counts the steps passed and failed, and a miss in `signoff/pending` counts
+as open. On a clean checkout of commit `8cda9c7` with an empty HOME, alone
+on the machine at eight threads, it ended `ci: 7 passed, 0 failed` in
+1,005 s (17 minutes), within its aim of 30, and built release 2.0's final
+DEF to run 31's sum. The slowest steps are the layout checks (540 s), the
+function checks (389 s, beside the others) and the layout flow (317 s).
 
-`make signoff` builds the five releases and runs the project's own checks
-and the whole sign-off of each (`signoff/sarm.toml`, `sarm_1p1.toml`,
-`sarm_1p2.toml`, `sarm_1p2p1.toml`, `sarm_2p0.toml`), one after another, and
-release 2.0's clock pin slew check on its sign-off parasitics (run 25: 193
-minutes for the first four from a clean checkout, `SIGNOFF_ARGS=--record`
-renewing `runs/signoff.csv`; not yet run with release 2.0). `make handoff`
-then builds and checks the views of each (integration notes, sections 2
-and 11 to 14).
+`make signoff` lays out release 2.0, builds the layouts of releases 1.0 to
+1.2.1 that its `[frozen]` table reads (release 1.2.1's final DEF), runs the
+project's own checks of release 2.0 and its whole sign-off
+(`signoff/sarm_2p0.toml`), and then its clock pin slew check on the
+sign-off parasitics. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make handoff` then builds and checks release 2.0's views (integration
+notes, sections 2 and 14).
+
+The sign-offs of releases 1.0.1 to 1.2.1, the project's checks of their
+ECOs and their views stay in the tree, outside `make signoff`, `make
+handoff` and CI, as `make signoff-releases` and `make handoff-releases`.
+They ran with `make signoff` at commit `1548b46` (run 25, 193 minutes on a
+clean checkout) and, for release 1.2.1's bench, `1f59ba7` (run 26), and
+have not been run since.
 
 ## Layout
 
@@ -163,7 +167,7 @@ and 11 to 14).
 |---|---|
 | `rtl/`, `model/`, `tb/` | RTL, reference model and testbench |
 | `eco/` | patches of release 1.1, of release 1.2.1 in `eco/1p2p1/` and of release 2.0 in `eco/2p0/` |
-| `tests/` | four-state reset, scan flush and injection testbenches, workload trace |
+| `tests/` | four-state reset, scan flush, injection and mend testbenches, workload trace |
 | `constraints/` | SDC of both modes |
 | `flow/` | layout, ECO and hand-off scripts, and their settings |
 | `scripts/` | floorplan, spare, mask and view checks, scan flush, power breakdown, pin places |

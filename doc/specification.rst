@@ -1381,9 +1381,11 @@ Release 2.0 is release 1.2.1's function in a new layout made for lower
 power, with the three corrections of section 15.4. It is the design that
 ``make signoff``, ``make handoff`` and CI build and check, and it is not
 declared. Run 30 signed off the layout of its RTL before the last two
-corrections, and run 31 the layout that ``make release-final`` builds from
-the corrected RTL, with ``SIGNOFF OPEN`` and 28 checks passed (section
-15.8). The kit's extra DRC rules have not been run on its layout.
+corrections. Run 31 signed off the layout that ``make release-final``
+builds from the corrected RTL, and run 32, ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit ``b7a1fc5``, recorded
+its figures and signed it off with ``SIGNOFF OPEN`` and 29 checks passed
+(section 15.8). The kit's extra DRC rules have not been run on its layout.
 
 Releases 1.0.1 to 1.2.1 keep their RTL, scripts and sign-off
 configurations in the tree. Their layouts are still built, since release
@@ -2654,10 +2656,11 @@ activity, so the combinational group comes out below sign-off's figure.
 15.8 Results
 ------------
 
-Release 2.0 is not declared. Its whole sign-off from the working tree of
-commit ``9677577`` (run 31), the layout that ``make release-final`` builds
-from the corrected RTL, ended ``SIGNOFF OPEN`` with 28 checks passed,
-``frozen``, ``rtl``, ``slack``, DRC and LVS among the checks passed. The
+Release 2.0 is not declared. Its whole sign-off on a clean checkout of
+commit ``b7a1fc5`` (run 32), the layout that ``make release-final`` builds
+from the corrected RTL, ended ``SIGNOFF OPEN`` with 29 checks passed,
+``frozen``, ``rtl``, ``record``, ``slack``, DRC and LVS among them, and run
+31's figures from the working tree are the same. The
 figures of release 2.0 that differ from release 1.2.1 are given in the
 following table.
 

@@ -26,15 +26,15 @@ design specification, section 11.
 | 1.1 | `c0754a0` | 21 | SIGNOFF PASS | trip record, an ECO on release 1.0 |
 | 1.2 | `9e2dfbc` | 23 | SIGNOFF PASS | spare cells, an ECO on release 1.1 |
 | 1.2.1 | `1f59ba7` | 26 (25 beside the other three) | SIGNOFF OPEN (a fault of the check, below) | configuration lock, a metal-only ECO on release 1.2's spares |
-| 2.0 | not declared | 31 (working tree of `9677577`) | SIGNOFF OPEN (below) | release 1.2.1's function in a new low-power layout, three corrections (ECC_INJECT, uncorrectable write-back, fabric reset drop) |
+| 2.0 | not declared | 32 (clean checkout of `b7a1fc5`) | SIGNOFF OPEN (below) | release 1.2.1's function in a new low-power layout, three corrections (ECC_INJECT, uncorrectable write-back, fabric reset drop) |
 
 ## Targets
 
 Targets against results are given in the following table, from run 16
 (`69d4be5`) for releases 1.0 and 1.0.1 unless another run is named, run 21 for
 release 1.1, run 23 for release 1.2, runs 25 and 26 for release 1.2.1,
-which differs from release 1.2 only where its column says so, and run 31
-for release 2.0.
+which differs from release 1.2 only where its column says so, and runs 31
+and 32 for release 2.0.
 
 | Target | Required | 1.0, 1.0.1 | 1.1 | 1.2 | 1.2.1 | 2.0 |
 |---|---|---|---|---|---|---|
@@ -64,7 +64,7 @@ for release 2.0.
 | Mutants | 26 of 30, 14 of 20 | 27, 18 (run 17: 17) | 27, 17 | 27, 18 | 27, 18 (run 25: 17) | 27, 17 |
 | Coverage, lines, branches | 90% | 98.6%, 96.5% | 98.6%, 96.6% | 98.6%, 96.6% | 98.6%, 96.9% | 98.6%, 97.0% |
 | Gate-level simulation | every run, 4 starts | 24 of 24 | pass | pass | pass | 24 of 24 |
-| Hand-off views | no mismatch | 27 files (run 20) | 27 files | 27 files and the spare table | 27 files and the spare table with its use column | not built on this layout yet |
+| Hand-off views | no mismatch | 27 files (run 20) | 27 files | 27 files and the spare table | 27 files and the spare table with its use column | 27 files and the spare table (run 32) |
 | Mask layers but Via1 to Via4, Metal2 to Metal5 | as release 1.2 (own check) | -- | -- | -- | 18 of 18 equal | -- |
 
 ## Open items
@@ -89,8 +89,10 @@ Release 2.0 is the design that `make signoff`, `make handoff` and CI build
 and check. Its RTL was mended in two places (an uncorrectable history word
 is written back and counted once, and a coefficient write held by the full
 buffer is dropped by a fabric reset), and it was laid out again from that
-RTL. Its whole sign-off from the working tree of commit `9677577` (run 31)
-ended `SIGNOFF OPEN` with 28 checks passed, `frozen` and `rtl` among them,
+RTL. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+`b7a1fc5` (run 32) recorded its figures, and its whole sign-off on the
+same layout then ended `SIGNOFF OPEN` with 29 checks passed, `frozen`,
+`rtl` and `record` among them,
 power at 19.62 mW against the goal of 26.0 (30.67 mW in release 1.2.1),
 and these items open, so it is not signed off and not declared. The kit's
 extra DRC rules have not been run on its layout.
@@ -106,7 +108,6 @@ extra DRC rules have not been run on its layout.
   their net in each layout (nine in run 31), while the router, sign-off's
   own routing trace, LVS and `scripts/check_net_wires` find each whole; it
   stands in `signoff/pending` as a fault of the command (`tool:`).
-- `record` needs the release's first row in `runs/signoff.csv`.
 - Global routing ends 7 tracks over its reserve on 7 edges after the repair
   (1 track in run 30), after three different changes (run 28).
 

@@ -10,9 +10,10 @@ L-shaped outline with a notch for the coupler receiver.
 
 ![Release 2.0's final layout with its spare cells](runs/sarm_2p0_layout.png)
 
-Release 2.0's final layout as `make release-final` builds it from the mended RTL, signed off in run 31 (`make release-picture`),
-cells coloured by unit and the spare clusters as the legend gives, placed
-with the design before its placement.
+Release 2.0's final layout as `make release-final` builds it from the
+mended RTL, signed off in runs 31 and 32 (`make release-picture`), cells
+coloured by unit and the spare clusters as the legend gives, placed with
+the design before its placement.
 
 ## Releases
 
@@ -92,9 +93,9 @@ buffer is dropped by a fabric reset), and it was laid out again from that
 RTL. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
 `b7a1fc5` (run 32) recorded its figures, and its whole sign-off on the
 same layout then ended `SIGNOFF OPEN` with 29 checks passed, `frozen`,
-`rtl` and `record` among them,
-power at 19.62 mW against the goal of 26.0 (30.67 mW in release 1.2.1),
-and these items open, so it is not signed off and not declared. The kit's
+`rtl` and `record` among them, power at 19.62 mW against the goal of 26.0
+(30.67 mW in release 1.2.1), and these items open, so it is not signed off
+and not declared. The kit's
 extra DRC rules have not been run on its layout.
 
 - Clock power is 9.94 mW against its goal of 7.26 mW, set when the plan
@@ -105,7 +106,7 @@ extra DRC rules have not been run on its layout.
   specification, section 15.2; runs 29 to 31). The layout of the mended
   RTL has 655 more clock buffers than run 30's, with the same settings.
 - Sign-off's extraction leaves a pin of some spare tie nets apart from
-  their net in each layout (nine in run 31), while the router, sign-off's
+  their net in each layout (nine in runs 31 and 32), while the router, sign-off's
   own routing trace, LVS and `scripts/check_net_wires` find each whole; it
   stands in `signoff/pending` as a fault of the command (`tool:`).
 - Global routing ends 7 tracks over its reserve on 7 edges after the repair
@@ -123,10 +124,9 @@ not run, and the surviving mutants show at no port. In release 2.0 the
 gated transport stages are cut from the proof against release 1.2.1 and
 rest on the bench, and a read-valid stage stuck at 1 survived run 30's
 mutant draw, since extra SRAM reads change no result. In releases 1.0 to
-1.2.1 an uncorrectable word that is
-only read is counted at every read, and a coefficient write held by the
-full buffer is performed after a fabric reset (`make mend-miss` on release
-2.0's RTL before its mend).
+1.2.1 an uncorrectable word that is only read is counted at every read,
+and a coefficient write held by the full buffer is performed after a
+fabric reset (`make mend-miss` on release 2.0's RTL before its mend).
 
 ## Test command
 

@@ -790,8 +790,8 @@ The following were not run on run 15, are open, or rest on estimates:
   ``signoff/sarm.toml``. They were run once on the layout of release 1.0,
   which release 1.0.1 keeps, by ``signoff/sarm_extra.toml`` (run 19: 862
   rules, no marker, 69 minutes), and once each on the layouts of releases
-  1.2 and 1.2.1 (runs 24 and 26, no marker). Release 1.1's layout was not
-  run through them. Density is not checked in any run. The
+  1.2, 1.2.1 and 2.0 (runs 24, 26 and 32, no marker). Release 1.1's layout
+  was not run through them. Density is not checked in any run. The
   chip's fill and its own deck run must cover the block.
 - The SRAMs are black boxes in DRC and LVS, and the kit's layout is not
   checked inside.

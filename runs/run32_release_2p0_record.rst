@@ -56,3 +56,18 @@ handoff`` then built release 2.0's views from them, in 243 s together::
     clock slew: PASS
     check_views: spare table 4656 rows, DEF 4656 spare and tie cells
     check_views: 359 signal pins, 2 supplies, 27 files, 0 misses
+
+3 The kit's extra DRC rules
+===========================
+
+The kit's extra rules were run alone on the same checkout's final layout
+of release 2.0, after the runs above::
+
+    signoff run signoff/sarm_extra.toml -D build=build/sarm_2p0 -D suffix=-2p0 \
+      --only drc --out build/signoff/sarm-2p0.extra_drc
+    PASS  drc          3 of 3 items passed, 4463 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules, and none of the marker databases holds an item.
+Density rules were not run, as in the earlier releases.

@@ -58,7 +58,7 @@ and 32 for release 2.0.
 | Router violations | 0 | 0 | 0 | 0 | 0 | 0 |
 | Static IR drop | ≤ 3% | 0.032% (lower bound) | 0.032% | 0.032% | 0.032% | 0.047% |
 | DRC, LVS | clean | clean, no density rules | clean | clean | clean | clean |
-| DRC, extra rules | clean | 862 rules clean (run 19) | not run | 862 rules clean (run 24) | 862 rules clean (run 26) | not run |
+| DRC, extra rules | clean | 862 rules clean (run 19) | not run | 862 rules clean (run 24) | 862 rules clean (run 26) | 862 rules clean (run 32) |
 | Power, workload run | none set | 30.3 mW | 30.65 mW | 30.66 mW | 30.67 mW | 19.62 mW (goal 26.0) |
 | Clock pin slew, typical | ≤ 150 ps | 68.6 ps | 100.0 ps | 100.0 ps | 100.0 ps | 51.8 ps |
 | Clock pin slew, every pin, corner and mode (own check) | ≤ 150 ps | not run | not run | not run | 235.4 ps, slow corner (run 27, missed) | 135.5 ps, slow corner |
@@ -95,8 +95,8 @@ RTL. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
 same layout then ended `SIGNOFF OPEN` with 29 checks passed, `frozen`,
 `rtl` and `record` among them, power at 19.62 mW against the goal of 26.0
 (30.67 mW in release 1.2.1), and these items open, so it is not signed off
-and not declared. The kit's
-extra DRC rules have not been run on its layout.
+and not declared. The kit's extra DRC rules passed on its layout (862
+rules, no marker, run 32).
 
 - Clock power is 9.94 mW against its goal of 7.26 mW, set when the plan
   still held the operand slot gates behind a gate of their own (P5). P5 was

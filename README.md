@@ -141,11 +141,12 @@ release 2.0 (`signoff/sarm_2p0.toml`: lock, bench, coverage and mutants)
 and its simulation tests: the four-state reset check, the injection and
 mend tests, and their misses on the RTL before each fix. Its last line
 counts the steps passed and failed, and a miss in `signoff/pending` counts
-as open. On a clean checkout of commit `8cda9c7` with an empty HOME, alone
+as open. On a clean checkout of commit `eb4a0e6` with an empty HOME, alone
 on the machine at eight threads, it ended `ci: 7 passed, 0 failed` in
-1,005 s (17 minutes), within its aim of 30, and built release 2.0's final
-DEF to run 31's sum. The slowest steps are the layout checks (540 s), the
-function checks (389 s, beside the others) and the layout flow (317 s).
+1,123 s (19 minutes), within its aim of 30, and built release 2.0's final
+DEF to run 31's sum; later commits change documents only. The slowest
+steps are the layout checks (662 s), the function checks (352 s, beside
+the others) and the layout flow (298 s).
 
 `make signoff` lays out release 2.0, builds the layouts of releases 1.0 to
 1.2.1 that its `[frozen]` table reads (release 1.2.1's final DEF), runs the

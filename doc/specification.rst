@@ -2352,7 +2352,8 @@ RTL with the patches of ``eco/2p0/``, which ``make release-tree`` applies
 to a copy of the sources, and its layout runs the stages of release 1.0
 in a build folder of its own with the settings of ``flow/config_2p0.mk``
 over those of ``flow/config.mk``. Releases 1.0.1 to 1.2.1 stay as they
-are. The function changes in one point, the correction of section 15.4.
+are. The function changes in three points, the corrections of section
+15.4.
 
 15.1 Power of release 1.2.1
 ---------------------------
@@ -2537,12 +2538,13 @@ and micro-op pipes of the banks and the sequencer's modify pipe use it. The
 term pipe gets a valid bit from the outer-product unit, which it lacked.
 The banks' micro-op stages were eight equal copies that synthesis merged
 into one, so bank 0 alone keeps them and every bank reads them.
-``eco/2p0/02_inject_disarm_rtl.patch`` carries the correction of section
-15.4. Every accepted ECC_INJECT write sends a replace pulse down a pipe of
-its own to each bank, which clears the bank's ``armed``, and an arm in the
-same cycle wins. A completion that arrives within seven cycles of the write
-comes from the old setting and is dropped, so it cannot clear the new
-``armed`` bit. ``eco/2p0/03_uncorrectable_write_back_rtl.patch`` and
+``eco/2p0/02_inject_disarm_rtl.patch`` carries the ECC_INJECT correction
+of section 15.4. Every accepted ECC_INJECT write sends a replace pulse
+down a pipe of its own to each bank, which clears the bank's ``armed``,
+and an arm in the same cycle wins. A completion that arrives within seven
+cycles of the write comes from the old setting and is dropped, so it cannot
+clear the new ``armed`` bit.
+``eco/2p0/03_uncorrectable_write_back_rtl.patch`` and
 ``eco/2p0/04_fabric_reset_drop_rtl.patch`` carry the other two corrections,
 in the bank's write enable and in the bridge's request state. Synthesis
 gives 96,392 cells, the SRAMs aside, 20,842 registers and 540 clock gates,

@@ -41,6 +41,7 @@ Run   Commit   Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC    Ar
 30    ce358ed  sign-off      +1.164    0         +0.087     1          0      6.39 mm²   2.0 OPEN, 28 pass
 31    --       sign-off      +0.968    0         +0.077     7          0      6.39 mm²   2.0 mended, OPEN, 28 pass
 32    b7a1fc5  sign-off      +0.968    0         +0.077     7          0      6.39 mm²   2.0 recorded, OPEN, 29 pass
+33    b30aef1  sign-off      --        --        --         --         --     --         tool rows stay
 ====  =======  ============  ========  ========  =========  =========  =====  =========  ================
 
 Runs 1 to 13 are of eight lanes and runs 14 on of four. Run 1's and run
@@ -69,6 +70,8 @@ last changes to its repairs and scan chains. Run 30 signed off the layout
 that ``make release-final`` builds, on the clean checkout that CI built it
 on. Run 31 signed off release 2.0 laid out again after the mend of its
 RTL, from the working tree, and run 32 the same layout from a clean
-checkout by ``make signoff``, with ``--record``. Overflow is in tracks over the global router's reserve. Areas are
+checkout by ``make signoff``, with ``--record``. Run 33 ran the two
+checks of the command's open tool rows again, on the final DEFs of runs
+26 and 31, and measured nothing else. Overflow is in tracks over the global router's reserve. Areas are
 the L's, SRAMs included, except those of runs 1 and 14, which are the
 synthesized cell area.

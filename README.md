@@ -74,7 +74,7 @@ Releases 1.0.1 to 1.2 end `SIGNOFF PASS`. Release 1.2.1 ends `SIGNOFF OPEN`
 on one item that is a fault of the sign-off command: its `frozen` check
 counts the Metal1 enclosure of every new Via1 as a change of Metal1, which
 no metal-only change can avoid, and signoff 1.6d gave the same 25 Via1
-again in run 26. The project's mask check
+again in runs 26 and 33. The project's mask check
 (`scripts/check_masks`) stands in for it and finds every layer but Via1 to
 Via4 and Metal2 to Metal5 equal to release 1.2's (design specification,
 section 14.5). It stands in `signoff/pending` with its reason, as do two
@@ -106,7 +106,7 @@ rules, no marker, run 32).
   specification, section 15.2; runs 29 to 31). The layout of the mended
   RTL has 655 more clock buffers than run 30's, with the same settings.
 - Sign-off's extraction leaves a pin of some spare tie nets apart from
-  their net in each layout (nine in runs 31 and 32), while the router, sign-off's
+  their net in each layout (nine in runs 31 to 33), while the router, sign-off's
   own routing trace, LVS and `scripts/check_net_wires` find each whole; it
   stands in `signoff/pending` as a fault of the command (`tool:`).
 - Global routing ends 7 tracks over its reserve on 7 edges after the repair
